@@ -1,0 +1,224 @@
+Amadora-ROB microarchitecture
+=============================
+
+The block is one flat level, ``amadora_rob``. This note gives the units, their
+files and the signals between them. Behaviour seen at the pins is in the
+interface document; where the two differ, the interface document wins.
+
+Conventions
+-----------
+
+* SystemVerilog, one module per file, plain packed vectors on every unit port.
+  Parameters and constants live in ``rtl/amadora_pkg.sv``.
+* Every flop uses the synchronized reset of its own domain synchronously
+  (``rst_n`` active low). Only the reset synchronizers have an asynchronous
+  reset.
+* Memories, clock gates, clock muxes and synchronizers are reached through the
+  wrappers in ``rtl/lib`` and ``rtl/mem`` only.
+* A frame's *slot* is its context entry, ``{set[7:0], way[1:0]}``.
+* Counter events are one-cycle pulses in the core domain to ``reg_file``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Files
+     - Clock
+   * - clocks, resets, wrappers
+     - ``rtl/lib/*.sv``, ``rtl/mem/*.sv``
+     - all
+   * - port receive and ingress buffer
+     - ``rtl/ingress/port_rx.sv``, ``ingress_buffer.sv``
+     - port, core
+   * - parser, hash, steer
+     - ``rtl/ingress/ingress_parser.sv``, ``ingress_steer.sv``
+     - core
+   * - trunk staging (x4)
+     - ``rtl/ingress/trunk_staging.sv``
+     - core
+   * - two-clock FIFO (x8)
+     - ``rtl/trunk/trunk_fifo.sv``
+     - core, trunk
+   * - trunk transmit and receive links (x4 each)
+     - ``rtl/trunk/trunk_tx_link.sv``, ``trunk_rx_link.sv``
+     - trunk
+   * - gather (x4) and merge
+     - ``rtl/trunk/egress_gather.sv``, ``egress_merge.sv``
+     - core
+   * - context table, lookup, decision, write-back queue
+     - ``rtl/egress/context_table.sv``, ``context_lookup.sv``
+     - core
+   * - flight tracker
+     - ``rtl/egress/flight_tracker.sv``
+     - core
+   * - reorder window, release loop, timeout scan
+     - ``rtl/egress/reorder_window.sv``, ``release_loop.sv``
+     - core
+   * - reorder buffer store, writer, reader, page allocator
+     - ``rtl/egress/rob_store.sv``, ``rob_writer.sv``, ``rob_reader.sv``,
+       ``page_allocator.sv``
+     - core
+   * - output mux and port transmit
+     - ``rtl/egress/output_mux.sv``, ``port_tx.sv``
+     - core, port
+   * - ring node, registers and counters
+     - ``rtl/ring/ring_node.sv``, ``reg_file.sv``
+     - ring, core
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``clock_mux``
+     - ``clk_out = test_mode ? scan_clk : clk_in``, one per functional tree
+   * - ``clock_gate``
+     - latch-based gate with ``enable`` and ``test_enable``
+   * - ``sync_bit``
+     - two-flop synchronizer of one bit, reset to a parameter value
+   * - ``reset_sync``
+     - asynchronous assertion, two-flop release; output is the domain's
+       ``rst_n``. In ``test_mode`` the output follows the pin
+   * - ``ctx_way_ram``
+     - one fakeram7_256x34 (one context way)
+   * - ``rob_slice_ram``
+     - one fakeram_256x64 (a quarter of a reorder buffer bank)
+   * - ``page_link_ram``
+     - the fakeram7_256x32 page-link table
+   * - ``fifo_ram``
+     - one fakeregfile_64x64 (write port on ``wclk``, read port on ``rclk``)
+
+The memory wrappers expose the macro's own pins, renamed only: ``ce``, ``we``,
+``addr``, ``wdata``, ``rdata`` for the single-port RAMs (read data one cycle
+after a read with ``ce`` high and ``we`` low, held until the next access), and
+``wen``, ``waddr``, ``wdata``, ``ren``, ``raddr``, ``rdata`` for the register
+file. The models in ``rtl/models`` are written from the macros' Liberty pins:
+a write replaces the word, and read data is held between reads.
+
+Ingress signals
+---------------
+
+``trunk_staging`` writes the trunk_tx FIFO of its member. Each FIFO entry is a
+64-bit beat plus six sideband bits held in flops beside the macro:
+``{sof, eof, error, bytes[2:0]}``.
+
+.. list-table:: steer to staging *t*
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``stage_valid``, ``stage_word[255:0]``, ``stage_sof``, ``stage_eof``, ``stage_bytes[4:0]``, ``stage_error``
+     - one word toward the staging, after one transit register
+   * - ``stage_free[1:0]``
+     - free word slots in the staging; the steer counts words in transit
+   * - ``stage_fill[7:0]``
+     - beats held in the staging and the FIFO, for congestion
+   * - ``member_down``
+     - link down (synchronized) or enable cleared; the staging ends the open
+       frame with error and discards until the next sof
+
+Egress signals
+--------------
+
+Gather *t* to lookup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``lk_req``, ``lk_index[7:0]``, ``lk_tag[17:0]``, ``lk_seq[15:0]``, ``lk_open``
+     - a frame's lookup, raised once beats 0 to 2 are read; held until
+       ``lk_ack``
+   * - ``lk_ack``
+     - the lookup entered the pipeline
+   * - ``dec_valid``, ``dec_kind[1:0]``, ``dec_entry[7:0]``
+     - decision: 0 cut through on stream *t* (in order, late or no way),
+       1 hold in window entry ``dec_entry``, 2 retry (stopped trunk: raise
+       ``lk_req`` again after at least 8 cycles)
+
+Gather *t* to merge: ``gw_valid``, ``gw_word[255:0]``, ``gw_sof``, ``gw_eof``,
+``gw_bytes[4:0]``, ``gw_error``, ``gw_hold``, ``gw_entry[7:0]``, and ``gw_ready``
+back. A gather presents a frame's words only after its decision.
+
+Merge to the egress path, one word a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``eg_valid``, ``eg_word[255:0]``, ``eg_trunk[1:0]``, ``eg_sof``, ``eg_eof``, ``eg_bytes[4:0]``, ``eg_error``
+     - the word
+   * - ``eg_hold``, ``eg_entry[7:0]``
+     - held frame's word, for ``rob_writer``; otherwise cut-through word for
+       ``output_mux`` stream ``eg_trunk``
+   * - ``cut_ready[3:0]``, ``hold_ready``
+     - the destination can take a word this cycle
+
+Reorder buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``rob_can_hold``
+     - nine pages free beyond the reservations (``page_allocator``)
+   * - ``rob_reserve``
+     - pulse with each hold decision; reserves nine pages
+   * - ``wr_head_valid``, ``wr_head_entry[7:0]``, ``wr_head_page[7:0]``
+     - writer to window: head page of the entry, at its sof word
+   * - ``wr_done_valid``, ``wr_done_entry[7:0]``, ``wr_done_words[6:0]``, ``wr_done_bytes[4:0]``, ``wr_done_error``
+     - writer to window: the entry is complete, at its eof word
+   * - ``rel_valid``, ``rel_page[7:0]``, ``rel_words[6:0]``, ``rel_bytes[4:0]``, ``rel_error``, ``rel_ready``
+     - release queue head to ``rob_reader``, in stream 4 order
+   * - ``free_valid``, ``free_page[7:0]``
+     - reader to allocator: a page has been read out
+
+Reorder buffer layout: word *w* of a frame whose page list is *p0, p1, ...*
+lies in page ``p[w/8]``, bank ``(p + w) mod 8``, row ``p``. A bank is four
+``rob_slice_ram`` side by side. Reads have priority; a write that meets a read
+on its bank waits in that bank's two-entry write queue, and a full queue stops
+the merge's held words. The page-link table holds the next page of every page
+but the last of a frame.
+
+Output mux and flight tracker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``trk_push``, ``trk_stream[2:0]``, ``trk_slot[9:0]``, ``trk_has_slot``, ``trk_next[15:0]``
+     - lookup or release loop to tracker: a frame decided onto a stream,
+       with ``E`` after it
+   * - ``out_eof``, ``out_stream[2:0]``
+     - output mux to tracker: the eof word of a stream left the mux (the
+       frame has ended at the port output)
+   * - ``bc_req``, ``bc_slot[9:0]``, ``bc_count[15:0]``
+     - tracker to release loop: a cut-through frame with a slot ended
+
+Latency budgets
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Stages
+   * - ingress
+     - 8 core cycles
+     - port register, core capture, buffer, parse, select, steer, transit,
+       staging, FIFO write
+   * - egress in order
+     - 12 core cycles
+     - FIFO read of beat 0, beats 1 to 3, lookup L0 to L2, merge, output
+       mux, pairing, port register
