@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. A second set of cases came from
+a later reading of the plan and the requirements. Each row gives the failing
+case, its severity, the fix (or the reason for none) and the test or run that
+covers it. Bench runs are named by their ``+test`` plusarg in
+``tb/amadora_rob_tb.sv``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A frame with count E waits for the timeout when its predecessor is
+       still leaving on stream 4, because no later event broadcasts E again.
+     - high
+     - The frame is queued on stream 4 behind its predecessor, and a new
+       window entry is also compared against the broadcast of the cycle in
+       which it is logged.
+     - bench ``reorder``; pipeline model
+   * - O2
+     - A long held frame matched before its eof is written is read out faster
+       than it is written, so stale words leave.
+     - high
+     - Entries carry a complete flag; a match on an incomplete entry is
+       released only after its eof word is written.
+     - bench ``reorder``; pipeline model
+   * - O3
+     - On a context miss a re-steered frame 1 cut through and set E = 2, so
+       frame 0 passed as late.
+     - high
+     - Only a frame that opens the exchange cuts through on a miss; others
+       are held with E set 255 counts behind them; a way is never replaced
+       while its exchange has a frame held or in flight.
+     - bench ``new_exchange``
+   * - O4
+     - The single-port context table has no spare access at two-word frames.
+     - medium
+     - Start-of-frame reads own their slots, writes use the other cycles from
+       a four-entry write-back queue that lookups compare against, and a
+       timeout jump writes nothing extra.
+     - bench ``two_word`` (figure ``two_word_egress_permille``)
+   * - O5
+     - With uniform hashing the four streams collide on members, and ingress
+       fell to about 650 per mille in an event model.
+     - medium
+     - Superseded by S6: a member occupied by another stream's unfinished
+       frame counts as congested, so uniformly hashed traffic reaches one
+       word per core cycle.
+     - bench ``workload`` (figures ``ingress_permille``,
+       ``resteer_permille``)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - As O1, through a predecessor that ends between the lookup and the
+       logging of the new entry.
+     - high
+     - As O1.
+     - bench ``reorder``; pipeline model
+   * - L2
+     - A full window stopped the merge on every trunk, including the one whose
+       frames would drain it.
+     - high
+     - Only the trunk whose next frame needs an entry or pages stops, and its
+       frame is looked up again before it goes on.
+     - bench ``window_full``
+   * - L3
+     - The context table was read before anything wrote it (unknown values
+       after reset, stale E after a core reset alone).
+     - high
+     - A sweep writes the invalid tag into every row after the core reset,
+       and no trunk_rx credit is given and no FIFO read until it ends.
+     - four-state reset simulation (``make xcheck``); bench ``reset_core``
+   * - L4
+     - After a reset of one FIFO side, the other side saw the pointer jump
+       before the reset flag.
+     - high
+     - Each side takes the OR of both reset requests through its own
+       synchronizer and clears pointer and synchronizer; neither side trusts
+       the other until both have left reset.
+     - bench ``reset_core``, ``reset_trunk``
+   * - L5
+     - A member going down mid-frame stalled the shared transit register and
+       so every ingress stream.
+     - high
+     - The steer sends toward a trunk only when its staging has a free slot,
+       counting words in transit; a member that goes down ends its frame with
+       error and discards the rest.
+     - bench ``link_down``
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The early macro clock offset had no place in the 60 ps skew budget.
+     - medium
+     - Skew counts every sink: flops within 15 ps, macros 40 ps early
+       (plus or minus 5 ps); one hold buffer per macro input is reserved
+       inside the 6% budget.
+     - skew and insertion script; hold-buffer share after the clock tree
+   * - B2
+     - ``cells`` at twice the estimate lets the size check pass far beyond
+       what one level can sign off here.
+     - medium
+     - Not changed: the limit is a ceiling against runaway synthesis. The
+       size is held by WINDOW_DEPTH and the 110,000-cell capacity.
+     - cell count at first synthesis, in the runs table
+   * - B3
+     - The east band was too small for the ingress buffer, port registers and
+       pairing.
+     - medium
+     - The reorder field moves to the middle of the core and the east band
+       widens to about 50 um at about 40% density.
+     - first placement's density map and picture
+   * - B4
+     - The allowance for tree, repair and hold cells was too small.
+     - low
+     - WINDOW_DEPTH counts those cells, and the outline comes from the scan
+       netlist's area plus the expected growth.
+     - cell count and area at synthesis and after placement, in the runs
+       table
+   * - P1
+     - Static IR drop was not budgeted; a 50 um bump pitch read 2.7%.
+     - medium
+     - A bump pitch of 35 um or less with pads modelled as source points
+       along the straps.
+     - sign-off ``ir`` check with those sources
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An unfinished held frame runs out of pages while the frames that would
+       free them must follow it, so the reorder buffer hangs.
+     - high
+     - A frame is held only when nine pages are free beyond the reservations
+       of other unfinished held frames; the unused part of a reservation
+       returns at eof; a stopped frame is looked up again.
+     - bench ``window_full``
+   * - S2
+     - After a miss, in-order frames 51, 52 and on lay 256 counts from E and
+       passed as late ahead of the held frame 50.
+     - high
+     - Frames from E+1 to E+32767 are held, only the other half is late, and
+       the gap left by a miss is not counted as lost.
+     - bench ``new_exchange``
+   * - S3
+     - SEQ_CNT restarting at 0 on an existing context passed as late, and a
+       responder's first frame (SEQ_CNT 0, First_Sequence clear) waited for
+       a timeout.
+     - medium
+     - A frame with a SOFi3 delimiter, or First_Sequence with SEQ_CNT 0,
+       opens the exchange on a miss and also on a hit whose count is late.
+     - bench ``new_exchange``
+   * - S4
+     - Credits cannot be recovered after one domain is reset alone.
+     - high
+     - Every credit interface has a ready signal each way; nothing is sent
+       while it is low, and both ends load the initial credits when it rises.
+     - bench ``reset_core``, ``reset_port``, ``reset_trunk``
+   * - S5
+     - A frame cut off by a reset or a link loss is never ended at the
+       output.
+     - high
+     - port_tx and trunk_tx carry an error flag with eof; the surviving side
+       ends each open frame with it and treats the frame as ended.
+     - bench ``link_down``, ``reset_core``, ``reset_trunk``, ``reset_port``
+   * - S6
+     - Ingress reaches full rate only when each port stays on its own trunk;
+       uniformly hashed traffic lost a third of the rate.
+     - medium
+     - A member occupied by another stream's unfinished frame counts as
+       congested, and the frame is re-steered to an unoccupied member. The
+       goal is measured with uniformly hashed exchanges.
+     - bench ``workload``
