@@ -1,0 +1,2158 @@
+`timescale 1ns/1ps
+
+module amadora_rob_tb;
+  import rob_reference::*;
+
+  // RUN CONTROL
+  string   test_name = "workload";
+  realtime core_period = 0.851;
+  realtime port_period = 1.702;
+  realtime trunk_period = 0.8;
+  realtime ring_period = 5.0;
+  int      fault_count = 0;
+  bit      checking = 0;
+  realtime watchdog_ns = 60000.0;
+
+  // Inputs change 100 ps after the clock edge, inside every input window, so
+  // that no simulator can order them ahead of the clock muxes in the block.
+  localparam realtime drive_delay = 0.1;
+
+  random_source source;
+  egress_model  model;
+
+  function automatic void fail(string message);
+    fault_count++;
+    if (fault_count <= 40)
+      $display("BENCH FAIL at %0.3f ns [%s]: %s", $realtime, test_name, message);
+  endfunction
+
+  // CLOCKS
+  logic clk_core = 0;
+  logic clk_port = 0;
+  logic clk_trunk = 0;
+  logic clk_ring = 0;
+  logic scan_clk = 0;
+  longint core_cycle = 0;
+
+  // clk_port toggles on every clk_core rise, so its rises fall on every second core rise.
+  initial begin
+    realtime half_high;
+    realtime half_low;
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.851;
+    port_period = 2.0 * core_period;
+    half_high = $floor(core_period * 500.0) / 1000.0;
+    half_low = core_period - half_high;
+    #0.5;
+    forever begin
+      clk_core = 1;
+      clk_port = !clk_port;
+      #(half_high);
+      clk_core = 0;
+      #(half_low);
+    end
+  end
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  // The trunk clock starts on an odd offset so that its edges drift against the core's.
+  initial begin
+    #0.3137;
+    forever begin
+      clk_trunk = 1;
+      #0.4;
+      clk_trunk = 0;
+      #0.4;
+    end
+  end
+
+  initial begin
+    #1.713;
+    forever begin
+      clk_ring = 1;
+      #2.5;
+      clk_ring = 0;
+      #2.5;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      scan_clk = 1;
+      #5.0;
+      scan_clk = 0;
+      #5.0;
+    end
+  end
+
+  // RESETS AND STATIC INPUTS
+  logic        rst_core_n = 0;
+  logic        rst_port_n = 0;
+  logic        rst_trunk_n = 0;
+  logic        rst_ring_n = 0;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  realtime     core_reset_ns = 0;
+  realtime     core_release_ns = 0;
+  realtime     port_reset_ns = 0;
+  realtime     trunk_reset_ns = 0;
+  realtime     ring_reset_ns = 0;
+
+  // DUT PORTS
+  logic [1:0]   port_rx_valid = '0;
+  logic [511:0] port_rx_data = '0;
+  logic [3:0]   port_rx_stream = '0;
+  logic [1:0]   port_rx_sof = '0;
+  logic [1:0]   port_rx_eof = '0;
+  logic [9:0]   port_rx_bytes = '0;
+  logic [1:0]   port_rx_error = '0;
+  logic         port_rx_ready;
+  logic [7:0]   port_rx_credit;
+  logic [1:0]   port_tx_valid;
+  logic [511:0] port_tx_data;
+  logic [5:0]   port_tx_stream;
+  logic [1:0]   port_tx_sof;
+  logic [1:0]   port_tx_eof;
+  logic [9:0]   port_tx_bytes;
+  logic [1:0]   port_tx_error;
+  logic         port_tx_ready = 0;
+  logic [9:0]   port_tx_credit = '0;
+  logic [3:0]   trunk_tx_valid;
+  logic [255:0] trunk_tx_data;
+  logic [3:0]   trunk_tx_sof;
+  logic [3:0]   trunk_tx_eof;
+  logic [11:0]  trunk_tx_bytes;
+  logic [3:0]   trunk_tx_error;
+  logic [3:0]   trunk_tx_ready = '0;
+  logic [3:0]   trunk_tx_credit = '0;
+  logic [3:0]   trunk_rx_valid = '0;
+  logic [255:0] trunk_rx_data = '0;
+  logic [3:0]   trunk_rx_sof = '0;
+  logic [3:0]   trunk_rx_eof = '0;
+  logic [11:0]  trunk_rx_bytes = '0;
+  logic [3:0]   trunk_rx_error = '0;
+  logic [3:0]   trunk_rx_ready;
+  logic [3:0]   trunk_rx_credit;
+  logic [3:0]   trunk_link_up = '0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_frame = 0;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_frame;
+  logic [3:0]   ring_node_id = 4'h5;
+
+  amadora_rob dut (
+    .clk_core        (clk_core),
+    .clk_port        (clk_port),
+    .clk_trunk       (clk_trunk),
+    .clk_ring        (clk_ring),
+    .scan_clk        (scan_clk),
+    .rst_core_n      (rst_core_n),
+    .rst_port_n      (rst_port_n),
+    .rst_trunk_n     (rst_trunk_n),
+    .rst_ring_n      (rst_ring_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .port_rx_valid   (port_rx_valid),
+    .port_rx_data    (port_rx_data),
+    .port_rx_stream  (port_rx_stream),
+    .port_rx_sof     (port_rx_sof),
+    .port_rx_eof     (port_rx_eof),
+    .port_rx_bytes   (port_rx_bytes),
+    .port_rx_error   (port_rx_error),
+    .port_rx_ready   (port_rx_ready),
+    .port_rx_credit  (port_rx_credit),
+    .port_tx_valid   (port_tx_valid),
+    .port_tx_data    (port_tx_data),
+    .port_tx_stream  (port_tx_stream),
+    .port_tx_sof     (port_tx_sof),
+    .port_tx_eof     (port_tx_eof),
+    .port_tx_bytes   (port_tx_bytes),
+    .port_tx_error   (port_tx_error),
+    .port_tx_ready   (port_tx_ready),
+    .port_tx_credit  (port_tx_credit),
+    .trunk_tx_valid  (trunk_tx_valid),
+    .trunk_tx_data   (trunk_tx_data),
+    .trunk_tx_sof    (trunk_tx_sof),
+    .trunk_tx_eof    (trunk_tx_eof),
+    .trunk_tx_bytes  (trunk_tx_bytes),
+    .trunk_tx_error  (trunk_tx_error),
+    .trunk_tx_ready  (trunk_tx_ready),
+    .trunk_tx_credit (trunk_tx_credit),
+    .trunk_rx_valid  (trunk_rx_valid),
+    .trunk_rx_data   (trunk_rx_data),
+    .trunk_rx_sof    (trunk_rx_sof),
+    .trunk_rx_eof    (trunk_rx_eof),
+    .trunk_rx_bytes  (trunk_rx_bytes),
+    .trunk_rx_error  (trunk_rx_error),
+    .trunk_rx_ready  (trunk_rx_ready),
+    .trunk_rx_credit (trunk_rx_credit),
+    .trunk_link_up   (trunk_link_up),
+    .ring_in_data    (ring_in_data),
+    .ring_in_frame   (ring_in_frame),
+    .ring_out_data   (ring_out_data),
+    .ring_out_frame  (ring_out_frame),
+    .ring_node_id    (ring_node_id)
+  );
+
+  // FRAME TABLE
+  fc_frame     frame_table [int unsigned];
+  int unsigned next_frame_id = 1;
+
+  function automatic fc_frame make_frame(bit [23:0] s_id, bit [23:0] d_id, bit [15:0] ox_id,
+                                         bit [15:0] seq_cnt, int length, bit first_sequence, bit sofi3);
+    fc_frame f;
+    f = new(next_frame_id);
+    next_frame_id++;
+    f.s_id = s_id;
+    f.d_id = d_id;
+    f.ox_id = ox_id;
+    f.seq_cnt = seq_cnt;
+    f.length = length;
+    f.first_sequence = first_sequence;
+    f.sofi3 = sofi3;
+    f.build(source);
+    frame_table[f.id] = f;
+    return f;
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = source.range(0, 9);
+    if (pick < 2)
+      return 64;
+    if (pick < 4)
+      return source.range(1600, 2176);
+    return source.range(64, 2176);
+  endfunction
+
+  function automatic fc_frame find_frame(byte unsigned received [$]);
+    int unsigned id;
+    if (received.size() < 28)
+      return null;
+    id = {received[27], received[26], received[25], received[24]};
+    if (frame_table.exists(id))
+      return frame_table[id];
+    return null;
+  endfunction
+
+  function automatic string header_text(byte unsigned received [$]);
+    string text;
+    text = "";
+    for (int i = 0; i < 28 && i < received.size(); i++)
+      text = {text, $sformatf("%02h", received[i])};
+    return text;
+  endfunction
+
+  // A cut frame may end before bytes 24 to 27. Its header still carries the
+  // low 24 bits of the frame number in R_CTL, CS_CTL and SEQ_ID.
+  function automatic fc_frame find_cut_frame(byte unsigned received [$]);
+    int unsigned id;
+    if (received.size() < 17)
+      return null;
+    id = {8'h00, received[16], received[8], received[4]};
+    if (frame_table.exists(id) && frame_table[id].cut_allowed)
+      return frame_table[id];
+    return null;
+  endfunction
+
+  // REGISTER SHADOWS
+  bit [3:0]  member_enable_shadow = 4'hF;
+  bit [15:0] weights_shadow = 16'h1111;
+  bit [15:0] timeout_shadow = 16'd256;
+  realtime   member_down_since [4];
+  bit        member_changing = 0;     // a member is going down, frames may be cut
+
+  // Called on every change of MEMBER_ENABLE or trunk_link_up.
+  function automatic void update_eligibility();
+    bit [3:0] eligible;
+    eligible = eligible_now();
+    for (int t = 0; t < 4; t++)
+      if (eligible[t])
+        member_down_since[t] = -1.0;
+      else if (member_down_since[t] < 0)
+        member_down_since[t] = $realtime;
+  endfunction
+
+  function automatic bit [3:0] eligible_now();
+    bit [3:0] up;
+    for (int t = 0; t < 4; t++)
+      up[t] = (trunk_link_up[t] === 1'b1);
+    return member_enable_shadow & up;
+  endfunction
+
+  // INGRESS SENDER (port_rx)
+  frame_queue port_queue [4];
+  fc_frame port_current [4];
+  int      port_word [4];
+  int      port_credit [4];
+  int      port_sent_count [4];
+  bit      port_ready_seen = 0;
+  int      port_round = 0;
+  bit      port_enable = 1;
+  fc_frame ingress_pending [int unsigned];
+  longint  ingress_words = 0;
+
+  initial
+    for (int s = 0; s < 4; s++) begin
+      port_current[s] = null;
+      port_word[s] = 0;
+      port_credit[s] = 0;
+      port_sent_count[s] = 0;
+      port_queue[s] = new();
+    end
+
+  function automatic void send_port(fc_frame f, int stream);
+    frame_queue queue;
+    f.stream = stream;
+    f.stream_index = port_sent_count[stream];
+    port_sent_count[stream]++;
+    queue = port_queue[stream];
+    queue.items.push_back(f);
+  endfunction
+
+  function automatic int port_backlog(int s);
+    frame_queue queue;
+    queue = port_queue[s];
+    return queue.items.size();
+  endfunction
+
+  function automatic bit port_has_word(int s);
+    frame_queue queue;
+    queue = port_queue[s];
+    if (!present(port_current[s]) && queue.items.size() > 0) begin
+      port_current[s] = queue.items.pop_front();
+      port_word[s] = 0;
+    end
+    return present(port_current[s]);
+  endfunction
+
+  // Words sent before ready fell may be lost, so every frame still in flight may be cut.
+  function automatic void port_abandon();
+    for (int s = 0; s < 4; s++) begin
+      if (present(port_current[s]) && port_word[s] > 0)
+        port_current[s] = null;
+      port_credit[s] = 0;
+    end
+    foreach (ingress_pending[id])
+      ingress_pending[id].cut_allowed = 1;
+  endfunction
+
+  // Lanes and links are built in unpacked arrays and packed at the drive,
+  // because the 5.046 release of Verilator lost writes by variable index
+  // into packed locals of these blocks.
+  bit         lane_valid [2];
+  bit [255:0] lane_word [2];
+  bit [1:0]   lane_stream [2];
+  bit         lane_sof [2];
+  bit         lane_eof [2];
+  bit [4:0]   lane_bytes [2];
+  bit         lane_error [2];
+
+  function automatic void port_fill_lane(int lane);
+    lane_valid[lane] = 0;
+    lane_word[lane] = '0;
+    lane_stream[lane] = '0;
+    lane_sof[lane] = 0;
+    lane_eof[lane] = 0;
+    lane_bytes[lane] = '0;
+    lane_error[lane] = 0;
+    for (int k = 0; k < 4; k++) begin
+      int s;
+      fc_frame f;
+      s = (port_round + k) % 4;
+      if (port_credit[s] > 0 && port_has_word(s)) begin
+        f = port_current[s];
+        lane_valid[lane] = 1;
+        lane_stream[lane] = 2'(s);
+        lane_word[lane] = f.word(port_word[s]);
+        if (port_word[s] == 0) begin
+          lane_sof[lane] = 1;
+          f.started = 1;
+          f.cut_allowed = f.cut_allowed || member_changing;
+          f.accept_ns = $realtime + port_period;
+          f.eligible = eligible_now();
+          f.hash_member = select_member(exchange_hash(f.s_id, f.d_id, f.ox_id), weights_shadow, f.eligible);
+          ingress_pending[f.id] = f;
+        end
+        if (port_word[s] == f.words() - 1) begin
+          lane_eof[lane] = 1;
+          lane_bytes[lane] = f.last_word_code();
+          lane_error[lane] = f.error;
+          f.accepted = 1;
+          port_current[s] = null;
+        end else begin
+          port_word[s]++;
+        end
+        port_credit[s]--;
+        ingress_words++;
+        return;
+      end
+    end
+  endfunction
+
+  always @(posedge clk_port) begin
+    bit ready_now;
+    ready_now = (port_rx_ready === 1'b1) && checking;
+    if (ready_now && !port_ready_seen) begin
+      for (int s = 0; s < 4; s++)
+        port_credit[s] = 4;
+    end else if (ready_now) begin
+      for (int s = 0; s < 4; s++) begin
+        port_credit[s] += int'(port_rx_credit[2*s +: 2]);
+        if (port_credit[s] > 4)
+          fail($sformatf("port_rx stream %0d: credit returned beyond the words sent (%0d)", s, port_credit[s]));
+      end
+    end else if (port_ready_seen) begin
+      port_abandon();
+    end
+    port_ready_seen = ready_now;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_valid[lane] = 0;
+      lane_word[lane] = '0;
+      lane_stream[lane] = '0;
+      lane_sof[lane] = 0;
+      lane_eof[lane] = 0;
+      lane_bytes[lane] = '0;
+      lane_error[lane] = 0;
+    end
+    if (ready_now && port_enable) begin
+      port_fill_lane(0);
+      port_fill_lane(1);
+      port_round = (port_round + 1) % 4;
+    end
+    port_rx_valid <= #(drive_delay) {lane_valid[1], lane_valid[0]};
+    port_rx_data <= #(drive_delay) {lane_word[1], lane_word[0]};
+    port_rx_stream <= #(drive_delay) {lane_stream[1], lane_stream[0]};
+    port_rx_sof <= #(drive_delay) {lane_sof[1], lane_sof[0]};
+    port_rx_eof <= #(drive_delay) {lane_eof[1], lane_eof[0]};
+    port_rx_bytes <= #(drive_delay) {lane_bytes[1], lane_bytes[0]};
+    port_rx_error <= #(drive_delay) {lane_error[1], lane_error[0]};
+  end
+
+  // INGRESS RECEIVER (trunk_tx)
+  bit            fabric_hold_credit [4];
+  int            fabric_credit_gap [4];    // trunk cycles between credits, 0 for every cycle
+  longint        fabric_cycle = 0;
+  int            fabric_owed [4];
+  int            fabric_mirror [4];
+  bit            fabric_open [4];
+  byte_queue     fabric_bytes [4];
+  realtime       fabric_sof_ns [4];
+  int            fabric_last_index [4][4];
+  longint        ingress_delivered = 0;
+  longint        ingress_cut = 0;
+  longint        ingress_resteered = 0;
+  longint        trunk_frames [4];
+  int            ingress_latency_checks = 0;
+  realtime       ingress_latency_worst = 0;
+
+  initial
+    for (int t = 0; t < 4; t++) begin
+      fabric_hold_credit[t] = 0;
+      fabric_credit_gap[t] = 0;
+      fabric_owed[t] = 0;
+      fabric_mirror[t] = 64;
+      fabric_open[t] = 0;
+      fabric_sof_ns[t] = 0;
+      fabric_bytes[t] = new();
+      trunk_frames[t] = 0;
+      member_down_since[t] = -1.0;
+      for (int s = 0; s < 4; s++)
+        fabric_last_index[s][t] = -1;
+    end
+
+  function automatic void ingress_check(int t, byte unsigned received [$], bit received_error, realtime sof_ns);
+    fc_frame f;
+    string message;
+    f = find_frame(received);
+    if (present(f) && !ingress_pending.exists(f.id))
+      f = null;
+    if (!present(f) && received_error) begin
+      f = find_cut_frame(received);
+      if (present(f) && !ingress_pending.exists(f.id))
+        f = null;
+    end
+    if (!present(f) && received_error) begin
+      foreach (ingress_pending[id])
+        if (!present(f) && ingress_pending[id].cut_allowed
+            && ingress_pending[id].compare(received, 1'b1, 8) == "")
+          f = ingress_pending[id];
+    end
+    if (!present(f)) begin
+      fail($sformatf("trunk_tx %0d: a frame of %0d bytes (error %0b, header %s) matches no frame in flight",
+                     t, received.size(), received_error, header_text(received)));
+      return;
+    end
+    message = f.compare(received, received_error, 8);
+    if (message != "")
+      fail($sformatf("trunk_tx %0d: %s", t, message));
+    if (member_down_since[t] >= 0 && member_down_since[t] < f.accept_ns - 100.0)
+      fail($sformatf("trunk_tx %0d: %s sent to a member that was down or disabled since %.1f ns",
+                     t, f.name(), member_down_since[t]));
+    if (f.stream_index <= fabric_last_index[f.stream][t])
+      fail($sformatf("trunk_tx %0d: %s of port stream %0d left out of order", t, f.name(), f.stream));
+    fabric_last_index[f.stream][t] = f.stream_index;
+    if (t != f.hash_member)
+      ingress_resteered++;
+    if (f.latency_probe) begin
+      realtime limit;
+      limit = 8.0 * core_period + 5.0 * trunk_period;
+      ingress_latency_checks++;
+      if (t != f.hash_member)
+        fail($sformatf("idle %s went to member %0d, hash selects %0d", f.name(), t, f.hash_member));
+      if (sof_ns - f.accept_ns > limit + 0.001)
+        fail($sformatf("ingress latency %.3f ns exceeds %.3f ns", sof_ns - f.accept_ns, limit));
+      if (sof_ns - f.accept_ns > ingress_latency_worst)
+        ingress_latency_worst = sof_ns - f.accept_ns;
+    end
+    if (received_error && !f.error)
+      ingress_cut++;
+    ingress_delivered++;
+    trunk_frames[t]++;
+    ingress_pending.delete(f.id);
+  endfunction
+
+  bit fabric_credit_pulse [4];
+
+  always @(posedge clk_trunk) begin
+    byte_queue received;
+    for (int t = 0; t < 4; t++) begin
+      received = fabric_bytes[t];
+      fabric_credit_pulse[t] = 0;
+      if (rst_trunk_n !== 1'b1) begin
+        fabric_owed[t] = 0;
+        fabric_mirror[t] = 64;
+        fabric_open[t] = 0;
+        received.items.delete();
+      end else if (checking && trunk_tx_valid[t] === 1'b1) begin
+        int count;
+        fabric_mirror[t]--;
+        if (fabric_mirror[t] < 0)
+          fail($sformatf("trunk_tx %0d: beat sent without credit", t));
+        fabric_owed[t]++;
+        if (trunk_tx_sof[t] === 1'b1) begin
+          if (fabric_open[t])
+            fail($sformatf("trunk_tx %0d: sof inside an open frame", t));
+          fabric_open[t] = 1;
+          received.items.delete();
+          fabric_sof_ns[t] = $realtime - trunk_period;
+        end
+        if (!fabric_open[t]) begin
+          fail($sformatf("trunk_tx %0d: beat outside a frame", t));
+        end else begin
+          count = (trunk_tx_eof[t] === 1'b1) ? int'(trunk_tx_bytes[3*t +: 3]) + 1 : 8;
+          for (int b = 0; b < count; b++)
+            received.items.push_back(trunk_tx_data[64*t + 8*b +: 8]);
+          if (trunk_tx_eof[t] === 1'b1) begin
+            fabric_open[t] = 0;
+            ingress_check(t, received.items, trunk_tx_error[t] === 1'b1, fabric_sof_ns[t]);
+          end
+        end
+      end
+      if (fabric_owed[t] > 0 && !fabric_hold_credit[t] && rst_trunk_n === 1'b1
+          && (fabric_credit_gap[t] == 0 || fabric_cycle % longint'(fabric_credit_gap[t]) == 0)) begin
+        fabric_credit_pulse[t] = 1;
+        fabric_owed[t]--;
+        fabric_mirror[t]++;
+      end
+    end
+    trunk_tx_credit <= #(drive_delay) {fabric_credit_pulse[3], fabric_credit_pulse[2], fabric_credit_pulse[1], fabric_credit_pulse[0]};
+    fabric_cycle++;
+  end
+
+  // EGRESS SENDER (trunk_rx)
+  frame_queue trunk_queue [4];
+  fc_frame trunk_current [4];
+  int      trunk_beat [4];
+  int      trunk_credit [4];
+  bit      trunk_ready_seen [4];
+  bit      trunk_stop [4];
+  fc_frame egress_pending [int unsigned];
+
+  initial
+    for (int t = 0; t < 4; t++) begin
+      trunk_current[t] = null;
+      trunk_beat[t] = 0;
+      trunk_credit[t] = 0;
+      trunk_ready_seen[t] = 0;
+      trunk_stop[t] = 0;
+      trunk_queue[t] = new();
+    end
+
+  function automatic void send_trunk(fc_frame f, int trunk);
+    frame_queue queue;
+    f.trunk = trunk;
+    queue = trunk_queue[trunk];
+    queue.items.push_back(f);
+  endfunction
+
+  function automatic int trunk_backlog(int t);
+    frame_queue queue;
+    queue = trunk_queue[t];
+    return queue.items.size();
+  endfunction
+
+  function automatic void relax_frame(fc_frame f);
+    f.cut_allowed = 1;
+    if (!f.must_leave)
+      f.free_order = 1;
+  endfunction
+
+  bit        link_valid [4];
+  bit [63:0] link_beat [4];
+  bit        link_sof [4];
+  bit        link_eof [4];
+  bit [2:0]  link_bytes [4];
+  bit        link_error [4];
+
+  function automatic void trunk_fill_link(int t);
+    bit ready_now;
+    fc_frame f;
+    frame_queue queue;
+    link_valid[t] = 0;
+    link_beat[t] = '0;
+    link_sof[t] = 0;
+    link_eof[t] = 0;
+    link_bytes[t] = '0;
+    link_error[t] = 0;
+    ready_now = (trunk_rx_ready[t] === 1'b1) && checking;
+    if (ready_now && !trunk_ready_seen[t]) begin
+      trunk_credit[t] = 64;
+    end else if (ready_now) begin
+      if (trunk_rx_credit[t] === 1'b1)
+        trunk_credit[t]++;
+      if (trunk_credit[t] > 64)
+        fail($sformatf("trunk_rx %0d: credit returned beyond the beats sent", t));
+    end else if (trunk_ready_seen[t]) begin
+      if (present(trunk_current[t]) && trunk_beat[t] > 0) begin
+        relax_frame(trunk_current[t]);
+        trunk_current[t] = null;
+      end
+      trunk_credit[t] = 0;
+    end
+    trunk_ready_seen[t] = ready_now;
+    if (!ready_now || trunk_credit[t] == 0 || trunk_stop[t])
+      return;
+    queue = trunk_queue[t];
+    if (!present(trunk_current[t]) && queue.items.size() > 0) begin
+      trunk_current[t] = queue.items.pop_front();
+      trunk_beat[t] = 0;
+    end
+    if (!present(trunk_current[t]))
+      return;
+    f = trunk_current[t];
+    link_valid[t] = 1;
+    link_beat[t] = f.beat(trunk_beat[t]);
+    if (trunk_beat[t] == 0) begin
+      link_sof[t] = 1;
+      f.first_beat_ns = $realtime + trunk_period;
+      egress_pending[f.id] = f;
+    end
+    if (trunk_beat[t] == 2) begin
+      f.arrive_ns = $realtime;
+      if (!f.deferred && !f.free_order)
+        model.arrive(f, $realtime, !model.previous_open(f));
+    end
+    if (trunk_beat[t] == f.beats() - 1) begin
+      link_eof[t] = 1;
+      link_bytes[t] = f.last_beat_code();
+      link_error[t] = f.error;
+      trunk_current[t] = null;
+    end else begin
+      trunk_beat[t]++;
+    end
+    trunk_credit[t]--;
+  endfunction
+
+  always @(posedge clk_trunk) begin
+    for (int t = 0; t < 4; t++)
+      trunk_fill_link(t);
+    trunk_rx_valid <= #(drive_delay) {link_valid[3], link_valid[2], link_valid[1], link_valid[0]};
+    trunk_rx_data <= #(drive_delay) {link_beat[3], link_beat[2], link_beat[1], link_beat[0]};
+    trunk_rx_sof <= #(drive_delay) {link_sof[3], link_sof[2], link_sof[1], link_sof[0]};
+    trunk_rx_eof <= #(drive_delay) {link_eof[3], link_eof[2], link_eof[1], link_eof[0]};
+    trunk_rx_bytes <= #(drive_delay) {link_bytes[3], link_bytes[2], link_bytes[1], link_bytes[0]};
+    trunk_rx_error <= #(drive_delay) {link_error[3], link_error[2], link_error[1], link_error[0]};
+  end
+
+  // EGRESS RECEIVER (port_tx)
+  int           neighbor_owed [5];
+  int           neighbor_mirror [5];
+  bit           neighbor_hold_credit = 0;
+  fc_frame      neighbor_frame [5];
+  byte_queue    neighbor_bytes [5];
+  longint       egress_words = 0;
+  longint       egress_frames [5];
+  longint       egress_cut = 0;
+  longint       egress_dropped = 0;       // left unfinished when the port side was reset
+  int           egress_latency_checks = 0;
+  realtime      egress_latency_worst = 0;
+
+  initial
+    for (int s = 0; s < 5; s++) begin
+      neighbor_owed[s] = 0;
+      neighbor_mirror[s] = 8;
+      neighbor_frame[s] = null;
+      neighbor_bytes[s] = new();
+      egress_frames[s] = 0;
+    end
+
+  // A frame cut before its first word was whole can only be placed by its
+  // stream, so the oldest frame of that trunk that may be cut is taken.
+  function automatic fc_frame find_cut_egress(byte unsigned head [$], int stream);
+    fc_frame f;
+    f = find_cut_frame(head);
+    if (present(f) && egress_pending.exists(f.id) && !f.out_started)
+      return f;
+    f = null;
+    foreach (egress_pending[id])
+      if (!present(f) && egress_pending[id].cut_allowed && !egress_pending[id].out_started
+          && (stream == 4 || egress_pending[id].trunk == stream))
+        f = egress_pending[id];
+    return f;
+  endfunction
+
+  function automatic void egress_word(int lane);
+    int s;
+    bit [255:0] word;
+    int count;
+    byte_queue received;
+    s = int'(port_tx_stream[3*lane +: 3]);
+    word = port_tx_data[256*lane +: 256];
+    if (s > 4) begin
+      fail($sformatf("port_tx lane %0d: stream %0d", lane, s));
+      return;
+    end
+    neighbor_mirror[s]--;
+    if (neighbor_mirror[s] < 0)
+      fail($sformatf("port_tx stream %0d: word sent without credit", s));
+    neighbor_owed[s]++;
+    egress_words++;
+    if (port_tx_sof[lane] === 1'b1) begin
+      byte unsigned head [$];
+      fc_frame f;
+      string message;
+      if (present(neighbor_frame[s]))
+        fail($sformatf("port_tx stream %0d: %s interrupted by a new frame", s, neighbor_frame[s].name()));
+      for (int b = 0; b < 32; b++)
+        head.push_back(word[8*b +: 8]);
+      f = find_frame(head);
+      if ((!present(f) || !egress_pending.exists(f.id)) && port_tx_eof[lane] === 1'b1 && port_tx_error[lane] === 1'b1)
+        f = find_cut_egress(head, s);
+      neighbor_frame[s] = f;
+      received = neighbor_bytes[s];
+      received.items.delete();
+      if (!present(f) || !egress_pending.exists(f.id)) begin
+        fail($sformatf("port_tx stream %0d: frame matches no frame in flight (word 0 %064h)", s, word));
+        neighbor_frame[s] = null;
+        return;
+      end
+      if (f.out_started)
+        fail($sformatf("port_tx stream %0d: %s left twice", s, f.name()));
+      f.out_started = 1;
+      if (s < 4 && s != f.trunk)
+        fail($sformatf("port_tx stream %0d: %s came from trunk %0d", s, f.name(), f.trunk));
+      if (f.deferred && !f.arrived && !f.free_order)
+        model.arrive_deferred(f, $realtime, s);
+      if (f.cut_allowed && f.free_order)
+        message = "";
+      else
+        message = model.output_start(f, s, $realtime);
+      if (message != "")
+        fail(message);
+      if (f.latency_probe) begin
+        realtime limit;
+        realtime latency;
+        limit = 12.0 * core_period + 4.0 * trunk_period + 2.0 * port_period;
+        latency = ($realtime - port_period) - f.first_beat_ns;
+        egress_latency_checks++;
+        if (latency > limit + 0.001)
+          fail($sformatf("egress latency %.3f ns exceeds %.3f ns", latency, limit));
+        if (latency > egress_latency_worst)
+          egress_latency_worst = latency;
+      end
+    end else if (!present(neighbor_frame[s])) begin
+      fail($sformatf("port_tx stream %0d: word outside a frame", s));
+      return;
+    end
+    count = (port_tx_eof[lane] === 1'b1) ? int'(port_tx_bytes[5*lane +: 5]) + 1 : 32;
+    received = neighbor_bytes[s];
+    for (int b = 0; b < count; b++)
+      received.items.push_back(word[8*b +: 8]);
+    if (port_tx_eof[lane] === 1'b1) begin
+      fc_frame f;
+      string message;
+      f = neighbor_frame[s];
+      message = f.compare(received.items, port_tx_error[lane] === 1'b1, 32);
+      if (message != "")
+        fail($sformatf("port_tx stream %0d: %s", s, message));
+      if (port_tx_error[lane] === 1'b1 && !f.error)
+        egress_cut++;
+      model.output_end(f);
+      egress_frames[s]++;
+      egress_pending.delete(f.id);
+      neighbor_frame[s] = null;
+    end
+  endfunction
+
+  bit [1:0] neighbor_grant [5];
+
+  always @(posedge clk_port) begin
+    for (int s = 0; s < 5; s++)
+      neighbor_grant[s] = '0;
+    if (rst_port_n !== 1'b1) begin
+      for (int s = 0; s < 5; s++) begin
+        neighbor_owed[s] = 0;
+        neighbor_mirror[s] = 8;
+        if (present(neighbor_frame[s])) begin
+          egress_dropped++;
+          neighbor_frame[s].cut_allowed = 1;
+          model.output_end(neighbor_frame[s]);
+          egress_pending.delete(neighbor_frame[s].id);
+          neighbor_frame[s] = null;
+        end
+      end
+    end else if (checking) begin
+      for (int lane = 0; lane < 2; lane++)
+        if (port_tx_valid[lane] === 1'b1)
+          egress_word(lane);
+      for (int s = 0; s < 5; s++) begin
+        int grant;
+        grant = neighbor_hold_credit ? 0 : (neighbor_owed[s] > 2 ? 2 : neighbor_owed[s]);
+        neighbor_grant[s] = 2'(grant);
+        neighbor_owed[s] -= grant;
+        neighbor_mirror[s] += grant;
+      end
+    end
+    port_tx_credit <= #(drive_delay) {neighbor_grant[4], neighbor_grant[3], neighbor_grant[2], neighbor_grant[1], neighbor_grant[0]};
+  end
+
+  // RESET OBSERVATION
+  // A domain's flops clear on the edges after assertion, so each check allows a few cycles.
+  always @(posedge clk_port) begin
+    if (checking) begin
+      if (scan_out !== 16'h0000)
+        fail($sformatf("scan_out is %04h with scan_en low", scan_out));
+      if (rst_port_n !== 1'b1 && $realtime - port_reset_ns > 3.0 * port_period) begin
+        if (port_rx_ready !== 1'b0)
+          fail("port_rx_ready is not low during the port reset");
+        if (port_rx_credit !== 8'h00)
+          fail("port_rx_credit returned during the port reset");
+        if (port_tx_valid !== 2'b00)
+          fail("port_tx sends during the port reset");
+      end
+      if (rst_core_n !== 1'b1 && $realtime - core_reset_ns > 8.0 * core_period) begin
+        if (port_rx_ready !== 1'b0)
+          fail("port_rx_ready is not low during the core reset");
+        if (port_rx_credit !== 8'h00)
+          fail("port_rx_credit returned during the core reset");
+      end
+      if (rst_core_n === 1'b1 && $realtime - core_release_ns < 256.0 * core_period && port_rx_ready === 1'b1)
+        fail($sformatf("port_rx_ready rose %.1f ns after the core reset, before the context sweep ended",
+                       $realtime - core_release_ns));
+    end
+  end
+
+  always @(posedge clk_trunk) begin
+    if (checking) begin
+      if (rst_trunk_n !== 1'b1 && $realtime - trunk_reset_ns > 3.0 * trunk_period) begin
+        if (trunk_rx_ready !== 4'b0000)
+          fail("trunk_rx_ready is not low during the trunk reset");
+        if (trunk_rx_credit !== 4'b0000)
+          fail("trunk_rx_credit returned during the trunk reset");
+        if (trunk_tx_valid !== 4'b0000)
+          fail("trunk_tx sends during the trunk reset");
+      end
+      if (rst_core_n !== 1'b1 && $realtime - core_reset_ns > 10.0 * trunk_period) begin
+        if (trunk_rx_ready !== 4'b0000)
+          fail("trunk_rx_ready is not low during the core reset");
+        if (trunk_rx_credit !== 4'b0000)
+          fail("trunk_rx_credit returned during the core reset");
+      end
+      if (rst_core_n === 1'b1 && $realtime - core_release_ns < 256.0 * core_period && trunk_rx_ready !== 4'b0000)
+        fail("trunk_rx_ready rose before the context sweep ended");
+    end
+  end
+
+  // RING MASTER AND MONITOR
+  longint      ring_cycle = 0;
+  bit          ring_check_on = 0;
+  longint      ring_check_from = 0;
+  bit          ring_hist_frame [16];
+  bit [7:0]    ring_hist_data [16];
+  int          ring_hist_position [16];
+  bit          ring_hist_served [16];
+  bit [3:0]    ring_hist_opcode [16];
+  bit          ring_in_previous = 0;
+  int          ring_in_position = 0;
+  bit          ring_in_served = 0;
+  bit [3:0]    ring_in_opcode = 0;
+  bit [7:0]    ring_reply [$];
+  bit [47:0]   ring_replies [$];
+  int          ring_unserved = 0;
+
+  initial
+    for (int i = 0; i < 16; i++) begin
+      ring_hist_frame[i] = 0;
+      ring_hist_data[i] = 0;
+      ring_hist_position[i] = 0;
+      ring_hist_served[i] = 0;
+      ring_hist_opcode[i] = 0;
+    end
+
+  always @(posedge clk_ring) begin
+    int slot;
+    int old;
+    slot = int'(ring_cycle % 16);
+    if (ring_in_frame === 1'b1) begin
+      ring_in_position = ring_in_previous ? ring_in_position + 1 : 0;
+      if (ring_in_position == 0) begin
+        ring_in_opcode = ring_in_data[3:0];
+        ring_in_served = (ring_in_data[7:4] == ring_node_id) && (ring_in_data[3:0] == 4'h1 || ring_in_data[3:0] == 4'h2);
+      end
+    end
+    ring_hist_frame[slot] = (ring_in_frame === 1'b1);
+    ring_hist_data[slot] = ring_in_data;
+    ring_hist_position[slot] = ring_in_position;
+    ring_hist_served[slot] = ring_in_served;
+    ring_hist_opcode[slot] = ring_in_opcode;
+    ring_in_previous = (ring_in_frame === 1'b1);
+
+    if (rst_ring_n !== 1'b1) begin
+      if (checking && $realtime - ring_reset_ns > 3.0 * ring_period && ring_out_frame !== 1'b0)
+        fail("ring_out_frame high during the ring reset");
+      ring_reply.delete();
+    end else if (ring_check_on && ring_cycle >= ring_check_from) begin
+      old = int'((ring_cycle + 8) % 16);
+      if (ring_out_frame !== ring_hist_frame[old]) begin
+        fail($sformatf("ring: output frame %b, input 8 cycles earlier %b", ring_out_frame, ring_hist_frame[old]));
+      end else if (ring_hist_frame[old]) begin
+        bit [7:0] in_symbol;
+        in_symbol = ring_hist_data[old];
+        if (!ring_hist_served[old] || ring_hist_position[old] == 1) begin
+          if (ring_out_data !== in_symbol)
+            fail($sformatf("ring: symbol %02h passed as %02h", in_symbol, ring_out_data));
+        end else if (ring_hist_position[old] == 0) begin
+          if (ring_out_data !== {in_symbol[7:4], in_symbol[3:0] | 4'h8}
+              && ring_out_data !== {in_symbol[7:4], in_symbol[3:0] | 4'hC})
+            fail($sformatf("ring: served packet opcode %02h left as %02h", in_symbol, ring_out_data));
+        end else if (ring_hist_opcode[old] == 4'h1) begin
+          if (ring_out_data !== in_symbol)
+            fail($sformatf("ring: write data %02h left as %02h", in_symbol, ring_out_data));
+        end
+      end
+    end
+    if (ring_out_frame === 1'b1) begin
+      ring_reply.push_back(ring_out_data);
+    end else if (ring_reply.size() > 0) begin
+      if (ring_reply.size() == 6)
+        ring_replies.push_back({ring_reply[0], ring_reply[1], ring_reply[2], ring_reply[3], ring_reply[4], ring_reply[5]});
+      else if (ring_check_on)
+        fail($sformatf("ring: packet of %0d symbols left the node", ring_reply.size()));
+      ring_reply.delete();
+    end
+    ring_cycle++;
+  end
+
+  task automatic ring_send(input bit [3:0] node, input bit [3:0] opcode, input bit [7:0] address,
+                           input bit [31:0] data);
+    bit [7:0] symbols [6];
+    symbols[0] = {node, opcode};
+    symbols[1] = address;
+    symbols[2] = data[31:24];
+    symbols[3] = data[23:16];
+    symbols[4] = data[15:8];
+    symbols[5] = data[7:0];
+    ring_replies.delete();
+    for (int i = 0; i < 6; i++) begin
+      @(posedge clk_ring);
+      ring_in_frame <= #(drive_delay) 1'b1;
+      ring_in_data <= #(drive_delay) symbols[i];
+    end
+    @(posedge clk_ring);
+    ring_in_frame <= #(drive_delay) 1'b0;
+    ring_in_data <= #(drive_delay) 8'h00;
+    repeat (14)
+      @(posedge clk_ring);
+  endtask
+
+  // An access that does not finish in time may leave unserved (0xD or 0xE,
+  // data unchanged), which back-to-back packets are allowed to provoke.
+  function automatic bit burst_reply_ok(bit [47:0] sent, bit [47:0] reply, bit [31:0] read_value);
+    if (reply[47:44] != sent[47:44] || reply[39:32] != sent[39:32])
+      return 0;
+    if (reply[43:40] == (sent[43:40] | 4'hC)) begin
+      ring_unserved++;
+      return reply[31:0] == sent[31:0];
+    end
+    if (sent[43:40] == 4'h1)
+      return reply[43:40] == 4'h9 && reply[31:0] == sent[31:0];
+    return reply[43:40] == 4'hA && reply[31:0] == read_value;
+  endfunction
+
+  task automatic ring_burst(output bit write_served);
+    bit [47:0] packets [4];
+    bit [47:0] reply;
+    packets[0] = {ring_node_id, 4'h2, 8'h00, 32'h0};
+    packets[1] = {4'h3, 4'h1, 8'h02, 32'h1234_5678};
+    packets[2] = {ring_node_id, 4'h1, 8'h03, 32'd50};
+    packets[3] = {ring_node_id, 4'h2, 8'h02, 32'h0};
+    write_served = 0;
+    ring_replies.delete();
+    foreach (packets[p]) begin
+      for (int i = 0; i < 6; i++) begin
+        @(posedge clk_ring);
+        ring_in_frame <= #(drive_delay) 1'b1;
+        ring_in_data <= #(drive_delay) packets[p][47 - 8*i -: 8];
+      end
+      @(posedge clk_ring);
+      ring_in_frame <= #(drive_delay) 1'b0;
+      ring_in_data <= #(drive_delay) 8'h00;
+    end
+    repeat (14)
+      @(posedge clk_ring);
+    if (ring_replies.size() != 4) begin
+      fail($sformatf("ring: %0d packets came back from a burst of 4", ring_replies.size()));
+      return;
+    end
+    reply = ring_replies.pop_front();
+    if (!burst_reply_ok(packets[0], reply, 32'h524F4201))
+      fail($sformatf("ring: burst read of ID came back as %012h", reply));
+    reply = ring_replies.pop_front();
+    if (reply != packets[1])
+      fail($sformatf("ring: burst packet for another node came back as %012h", reply));
+    reply = ring_replies.pop_front();
+    if (!burst_reply_ok(packets[2], reply, 32'h0))
+      fail($sformatf("ring: burst write came back as %012h", reply));
+    write_served = reply[43:40] == 4'h9;
+    reply = ring_replies.pop_front();
+    if (!burst_reply_ok(packets[3], reply, {16'h0, weights_shadow}))
+      fail($sformatf("ring: burst read of WEIGHTS came back as %012h", reply));
+    $display("ring: %0d of 3 accesses in a burst were not served", ring_unserved);
+  endtask
+
+  task automatic ring_access(input bit [3:0] node, input bit [3:0] opcode, input bit [7:0] address,
+                             input bit [31:0] data, output bit [3:0] reply_opcode, output bit [31:0] reply_data);
+    bit [47:0] reply;
+    ring_send(node, opcode, address, data);
+    if (ring_replies.size() == 0) begin
+      fail($sformatf("ring: no packet came back for opcode %0h address %02h", opcode, address));
+      reply_opcode = 4'h0;
+      reply_data = 32'h0;
+      return;
+    end
+    reply = ring_replies.pop_front();
+    if (reply[47:44] != node || reply[39:32] != address)
+      fail($sformatf("ring: reply %012h does not match the packet sent", reply));
+    reply_opcode = reply[43:40];
+    reply_data = reply[31:0];
+  endtask
+
+  // A held frame times out after 15 to 16 age steps. The upper bound adds the
+  // window scan at the largest depth and the way out to the pins.
+  function automatic void set_timeout_bounds();
+    model.timeout_min_ns = 15.0 * real'(timeout_shadow) * core_period;
+    model.timeout_max_ns = (17.0 * real'(timeout_shadow) + 160.0 + 120.0) * core_period;
+  endfunction
+
+  task automatic ring_write(input bit [7:0] address, input bit [31:0] data);
+    bit [3:0] reply_opcode;
+    bit [31:0] reply_data;
+
+    // The block may apply the write at any time before the reply is out, so
+    // members count as enabled from the start and as disabled from the end.
+    if (address == 8'h01) begin
+      member_enable_shadow = member_enable_shadow | data[3:0];
+      update_eligibility();
+    end
+    ring_access(ring_node_id, 4'h1, address, data, reply_opcode, reply_data);
+    if (reply_opcode != 4'h9)
+      fail($sformatf("ring: write of %02h answered with opcode %0h", address, reply_opcode));
+    if (reply_data != data)
+      fail($sformatf("ring: write of %02h came back with data %08h", address, reply_data));
+    if (reply_opcode != 4'h9)
+      return;
+    if (address == 8'h01) begin
+      member_enable_shadow = data[3:0];
+      update_eligibility();
+    end
+    if (address == 8'h02)
+      weights_shadow = data[15:0];
+    if (address == 8'h04) begin
+      timeout_shadow = data[15:0];
+      set_timeout_bounds();
+    end
+  endtask
+
+  task automatic ring_read(input bit [7:0] address, output bit [31:0] value);
+    bit [3:0] reply_opcode;
+    ring_access(ring_node_id, 4'h2, address, 32'h0, reply_opcode, value);
+    if (reply_opcode != 4'hA)
+      fail($sformatf("ring: read of %02h answered with opcode %0h", address, reply_opcode));
+  endtask
+
+  task automatic ring_expect(input bit [7:0] address, input bit [31:0] mask, input bit [31:0] expected);
+    bit [31:0] value;
+    ring_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("ring: register %02h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+  endtask
+
+  // COUNTERS
+  bit [31:0] counter [11];
+
+  task automatic read_counters();
+    ring_write(8'h1F, 32'h1);
+    for (int i = 0; i < 11; i++)
+      ring_read(8'(8'h10 + i), counter[i]);
+    $display("counters: FRAMES_IN %0d RESTEERED %0d DISCARDED %0d CUT_THROUGH %0d HELD %0d RELEASED %0d",
+             counter[0], counter[1], counter[2], counter[3], counter[4], counter[5]);
+    $display("counters: LOST %0d LATE %0d NOWAY %0d STOPS %0d CUT_OFF %0d",
+             counter[6], counter[7], counter[8], counter[9], counter[10]);
+  endtask
+
+  function automatic void expect_counter(int number, longint expected, string name);
+    if (longint'(counter[number]) != expected)
+      fail($sformatf("counter %s is %0d, expected %0d", name, counter[number], expected));
+  endfunction
+
+  // Counters after the traffic has drained, with no reset or member change in between.
+  task automatic check_counters(bit stops_expected);
+    longint cut_streams;
+    read_counters();
+    cut_streams = egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3];
+    expect_counter(0, ingress_delivered, "FRAMES_IN");
+    expect_counter(1, ingress_resteered, "RESTEERED");
+    expect_counter(2, 0, "DISCARDED");
+    expect_counter(3, cut_streams - longint'(counter[7]) - longint'(counter[8]), "CUT_THROUGH");
+    expect_counter(5, egress_frames[4], "RELEASED");
+    expect_counter(6, model.lost, "LOST");
+    expect_counter(7, model.late, "LATE");
+    expect_counter(10, 0, "CUT_OFF");
+    if (longint'(counter[8]) < model.noway_passes)
+      fail($sformatf("%0d frames passed out of order, NOWAY counts %0d", model.noway_passes, counter[8]));
+    if (counter[4] > counter[5])
+      fail($sformatf("HELD %0d exceeds RELEASED %0d", counter[4], counter[5]));
+    if (!stops_expected) begin
+      expect_counter(9, 0, "STOPS");
+      if (longint'(counter[4]) < model.held_at_least)
+        fail($sformatf("HELD is %0d, at least %0d frames arrived early", counter[4], model.held_at_least));
+    end else if (counter[9] == 0) begin
+      fail("STOPS is 0, a trunk was expected to stop");
+    end
+  endtask
+
+  // TRAFFIC GENERATORS
+  bit        ingress_running = 0;
+  bit        egress_running = 0;
+  int        egress_fixed_length = 0;
+  bit [63:0] pool_key [4][8];
+  bit [15:0] pool_seq [4][8];
+  int        error_every = 0;
+  bit [3:0]  egress_trunk_enable = 4'hF;
+
+  function automatic bit [63:0] random_key();
+    return {24'(source.next()), 24'(source.next()), 16'(source.next())};
+  endfunction
+
+  function automatic void new_pools();
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 8; k++) begin
+        pool_key[t][k] = random_key();
+        pool_seq[t][k] = 0;
+      end
+  endfunction
+
+  function automatic void ingress_fill();
+    for (int s = 0; s < 4; s++)
+      while (port_backlog(s) < 2) begin
+        bit [63:0] key;
+        fc_frame f;
+        key = random_key();
+        f = make_frame(key[63:40], key[39:16], key[15:0], 16'(source.next()), random_length(), 1'b1, 1'b0);
+        if (error_every > 0 && f.id % error_every == 0)
+          f.error = 1;
+        send_port(f, s);
+      end
+  endfunction
+
+  function automatic void egress_fill();
+    for (int t = 0; t < 4; t++)
+      while (egress_trunk_enable[t] && trunk_backlog(t) < 2) begin
+        int k;
+        fc_frame f;
+        k = source.range(0, 7);
+        f = make_frame(pool_key[t][k][63:40], pool_key[t][k][39:16], pool_key[t][k][15:0], pool_seq[t][k],
+                       egress_fixed_length > 0 ? egress_fixed_length : random_length(), 1'b1, 1'b0);
+        if (error_every > 0 && f.id % error_every == 0)
+          f.error = 1;
+        pool_seq[t][k]++;
+        send_trunk(f, t);
+      end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (ingress_running)
+      ingress_fill();
+    if (egress_running)
+      egress_fill();
+  end
+
+  // RUN STEPS
+  task automatic wait_ns(realtime duration);
+    #(duration);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles)
+      @(posedge clk_core);
+  endtask
+
+  function automatic int permille(longint words, longint cycles);
+    return int'((1000.0 * real'(words)) / real'(cycles));
+  endfunction
+
+  function automatic bit traffic_done();
+    if (ingress_running || egress_running)
+      return 0;
+    for (int s = 0; s < 4; s++)
+      if (port_backlog(s) > 0 || present(port_current[s]))
+        return 0;
+    for (int t = 0; t < 4; t++)
+      if (trunk_backlog(t) > 0 || present(trunk_current[t]))
+        return 0;
+    foreach (ingress_pending[id])
+      if (!ingress_pending[id].cut_allowed)
+        return 0;
+    foreach (egress_pending[id])
+      if (!egress_pending[id].cut_allowed || egress_pending[id].must_leave)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(realtime limit_ns);
+    realtime start;
+    start = $realtime;
+    while (!traffic_done() && $realtime - start < limit_ns)
+      wait_ns(20.0);
+    // frames that may be cut get a little longer to show up whole or cut
+    wait_ns(200.0);
+    foreach (ingress_pending[id])
+      if (!ingress_pending[id].cut_allowed)
+        fail($sformatf("ingress %s from port stream %0d never left on a trunk", ingress_pending[id].name(),
+                       ingress_pending[id].stream));
+    foreach (egress_pending[id])
+      if (!egress_pending[id].cut_allowed || egress_pending[id].must_leave)
+        fail($sformatf("egress %s from trunk %0d never left on port_tx", egress_pending[id].name(),
+                       egress_pending[id].trunk));
+    for (int s = 0; s < 4; s++)
+      if (port_backlog(s) > 0)
+        fail($sformatf("port stream %0d still has %0d frames to send", s, port_backlog(s)));
+    for (int t = 0; t < 4; t++)
+      if (trunk_backlog(t) > 0 || present(trunk_current[t]))
+        fail($sformatf("trunk_rx %0d still has frames to send", t));
+  endtask
+
+  task automatic start_up();
+    int seed;
+    seed = 0;
+    void'($value$plusargs("seed=%d", seed));
+    source = new(64'h41_4D_41_44_4F_52_41 + 64'(seed));
+    for (int i = 0; i < test_name.len(); i++)
+      void'(source.range(0, int'(test_name[i])));
+    model = new();
+    set_timeout_bounds();
+    #20.0;
+    rst_ring_n = 1;
+    #3.7;
+    rst_trunk_n = 1;
+    #2.9;
+    rst_port_n = 1;
+    #1.3;
+    rst_core_n = 1;
+    core_release_ns = $realtime;
+    trunk_link_up = 4'hF;
+    #40.0;
+    trunk_tx_ready = 4'hF;
+    port_tx_ready = 1;
+    checking = 1;
+    ring_check_on = 1;
+    ring_check_from = ring_cycle + 10;
+    wait_port_ready(1000.0);
+  endtask
+
+  task automatic wait_port_ready(realtime limit_ns);
+    realtime start;
+    start = $realtime;
+    while (port_rx_ready !== 1'b1 && $realtime - start < limit_ns)
+      @(posedge clk_port);
+    if (port_rx_ready !== 1'b1)
+      fail($sformatf("port_rx_ready did not rise within %.0f ns", limit_ns));
+  endtask
+
+  function automatic void report_pending();
+    int shown;
+    shown = 0;
+    for (int t = 0; t < 4; t++)
+      $display("trunk_rx %0d: %0d frames queued, ready %b, credit %0d", t, trunk_backlog(t), trunk_rx_ready[t],
+               trunk_credit[t]);
+    for (int s = 0; s < 4; s++)
+      $display("port stream %0d: %0d frames queued, credit %0d", s, port_backlog(s), port_credit[s]);
+    foreach (egress_pending[id])
+      if (shown < 12) begin
+        $display("waiting at port_tx: %s from trunk %0d, first beat at %.1f ns", egress_pending[id].name(),
+                 egress_pending[id].trunk, egress_pending[id].first_beat_ns);
+        shown++;
+      end
+    foreach (ingress_pending[id])
+      if (shown < 24) begin
+        $display("waiting at trunk_tx: %s from port stream %0d, accepted at %.1f ns", ingress_pending[id].name(),
+                 ingress_pending[id].stream, ingress_pending[id].accept_ns);
+        shown++;
+      end
+  endfunction
+
+  task automatic finish_run();
+    if (ingress_latency_checks > 0)
+      $display("ingress latency: worst %.3f ns of %0d idle frames, limit %.3f ns", ingress_latency_worst,
+               ingress_latency_checks, 8.0 * core_period + 5.0 * trunk_period);
+    if (egress_latency_checks > 0)
+      $display("egress latency: worst %.3f ns of %0d idle frames, limit %.3f ns", egress_latency_worst,
+               egress_latency_checks, 12.0 * core_period + 4.0 * trunk_period + 2.0 * port_period);
+    $display("frames: %0d ingress delivered (%0d cut), egress by stream %0d %0d %0d %0d %0d (%0d cut)",
+             ingress_delivered, ingress_cut, egress_frames[0], egress_frames[1], egress_frames[2],
+             egress_frames[3], egress_frames[4], egress_cut);
+    if (fault_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d faults in %s", fault_count, test_name);
+    $finish;
+  endtask
+
+  // IDLE PROBES
+  // Single frames on an idle block must take the hash choice and meet the latency bound.
+  task automatic ingress_probes(int count);
+    fc_frame f;
+    bit [63:0] key;
+    for (int i = 0; i < count; i++) begin
+      key = random_key();
+      f = make_frame(key[63:40], key[39:16], key[15:0], 16'(i), source.range(64, 300), 1'b1, 1'b0);
+      f.latency_probe = 1;
+      send_port(f, i % 4);
+      wait_ns(120.0);
+    end
+    wait_ns(200.0);
+  endtask
+
+  task automatic latency_probes();
+    fc_frame f;
+    bit [63:0] key;
+    ingress_probes(17);
+    for (int i = 0; i < 12; i++) begin
+      key = random_key();
+      f = make_frame(key[63:40], key[39:16], key[15:0], 16'd0, i % 3 == 2 ? 2176 : source.range(64, 400),
+                     1'b1, i % 4 == 3);
+      f.latency_probe = 1;
+      send_trunk(f, i % 4);
+      wait_ns(i % 3 == 2 ? 400.0 : 130.0 + 7.0 * i);
+    end
+    wait_ns(300.0);
+    if (ingress_latency_checks < 17 || egress_latency_checks < 12)
+      fail("a latency probe frame did not arrive");
+  endtask
+
+  // WORKLOAD
+  task automatic measure_window(int cycles, output longint in_words, output longint out_words, output longint measured);
+    longint in_start;
+    longint out_start;
+    longint cycle_start;
+
+    // Both ends are read at a falling edge, when no counter moves.
+    @(negedge clk_core);
+    in_start = ingress_words;
+    out_start = egress_words;
+    cycle_start = core_cycle;
+    wait_core(cycles);
+    @(negedge clk_core);
+    in_words = ingress_words - in_start;
+    out_words = egress_words - out_start;
+    measured = core_cycle - cycle_start;
+  endtask
+
+  task automatic run_workload();
+    longint in_words;
+    longint out_words;
+    longint cycles;
+    longint start_cycle;
+    longint resteer_start;
+    longint delivered_start;
+    latency_probes();
+    new_pools();
+    error_every = 61;
+    start_cycle = core_cycle;
+    ingress_running = 1;
+    egress_running = 1;
+    wait_core(1500);
+    resteer_start = ingress_resteered;
+    delivered_start = ingress_delivered;
+    measure_window(5000, in_words, out_words, cycles);
+    $display("FIGURE ingress_permille %0d", permille(in_words, cycles));
+    $display("FIGURE egress_permille %0d", permille(out_words, cycles));
+    $display("FIGURE resteer_permille %0d",
+             permille(ingress_resteered - resteer_start, ingress_delivered - delivered_start));
+    ingress_running = 0;
+    egress_running = 0;
+    drain(20000.0);
+    $display("FIGURE cycles %0d", core_cycle - start_cycle);
+    check_counters(0);
+  endtask
+
+  task automatic run_two_word();
+    longint in_words;
+    longint out_words;
+    longint cycles;
+    port_enable = 0;
+    new_pools();
+    egress_fixed_length = 64;
+    egress_running = 1;
+    wait_core(1000);
+    measure_window(4200, in_words, out_words, cycles);
+    $display("FIGURE two_word_egress_permille %0d", permille(out_words, cycles));
+
+    // port_tx back-pressure, credits withheld in bursts
+    for (int burst = 0; burst < 8; burst++) begin
+      neighbor_hold_credit = 1;
+      wait_ns(150.0 + 20.0 * burst);
+      neighbor_hold_credit = 0;
+      wait_ns(120.0);
+    end
+    egress_running = 0;
+    drain(10000.0);
+    check_counters(0);
+  endtask
+
+  // DIRECTED EGRESS HELPERS
+  bit [63:0] exchange_key;
+
+  function automatic fc_frame exchange_frame(bit [15:0] seq_cnt, int length);
+    return make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], seq_cnt, length, 1'b1, 1'b0);
+  endfunction
+
+  task automatic send_in_order(int first, int last, int trunk, int length);
+    for (int count = first; count <= last; count++)
+      send_trunk(exchange_frame(16'(count), length), trunk);
+  endtask
+
+  task automatic wait_egress_idle(realtime limit_ns, string what);
+    realtime start;
+    start = $realtime;
+    while (!traffic_done() && $realtime - start < limit_ns)
+      wait_ns(10.0);
+    if (!traffic_done())
+      fail($sformatf("%s did not finish within %.0f ns", what, limit_ns));
+  endtask
+
+  // REORDER
+  task automatic run_reorder();
+    fc_frame f;
+    fc_frame g;
+    port_enable = 0;
+
+    // swap of two frames across trunks
+    exchange_key = random_key();
+    send_in_order(0, 0, 0, 64);
+    wait_ns(150.0);
+    send_trunk(exchange_frame(2, 512), 1);
+    wait_ns(100.0);
+    send_trunk(exchange_frame(1, 256), 2);
+    wait_ns(60.0);
+    send_in_order(3, 5, 3, 128);
+    wait_egress_idle(1500.0, "swap case");
+
+    // O1: count E while a 68-word predecessor is leaving on stream 4
+    exchange_key = random_key();
+    send_in_order(0, 9, 0, 96);
+    wait_egress_idle(1500.0, "O1 opening");
+    send_trunk(exchange_frame(11, 2176), 1);
+    wait_ns(400.0);
+    send_trunk(exchange_frame(10, 64), 2);
+    wait_ns(40.0);
+    send_trunk(exchange_frame(12, 64), 3);
+    wait_ns(5.0);
+    send_trunk(exchange_frame(13, 64), 0);
+    wait_egress_idle(1500.0, "O1 case");
+
+    // O2: long held frame matched before its eof has arrived
+    exchange_key = random_key();
+    send_in_order(0, 0, 0, 64);
+    wait_egress_idle(500.0, "O2 opening");
+    send_trunk(exchange_frame(2, 2176), 1);
+    wait_ns(30.0);
+    send_trunk(exchange_frame(1, 64), 2);
+    wait_ns(15.0);
+    send_trunk(exchange_frame(3, 2176), 3);
+    wait_egress_idle(2000.0, "O2 case");
+
+    // L1: a cut-through predecessor ends around the lookup of its successor
+    for (int offset = 0; offset < 20; offset++) begin
+      exchange_key = random_key();
+      send_in_order(0, 0, 0, 64);
+      wait_egress_idle(500.0, "L1 opening");
+      send_trunk(exchange_frame(1, 320), 1);
+      wait_ns(16.0 + 2.0 * offset);
+      send_trunk(exchange_frame(2, 64), 2);
+      wait_egress_idle(1000.0, $sformatf("L1 case at offset %0d", offset));
+    end
+
+    // L1 on stream 4: a released predecessor ends around the lookup of its successor
+    for (int offset = 0; offset < 16; offset++) begin
+      exchange_key = random_key();
+      send_in_order(0, 0, 0, 64);
+      wait_egress_idle(500.0, "L1 opening");
+      send_trunk(exchange_frame(2, 320), 1);
+      wait_ns(60.0);
+      send_trunk(exchange_frame(1, 64), 3);
+      wait_ns(30.0 + 3.0 * offset);
+      send_trunk(exchange_frame(3, 64), 0);
+      wait_egress_idle(1000.0, $sformatf("stream 4 L1 case at offset %0d", offset));
+    end
+
+    // duplicates and late frames
+    exchange_key = random_key();
+    send_in_order(0, 3, 0, 128);
+    wait_egress_idle(800.0, "late opening");
+    send_trunk(exchange_frame(2, 128), 1);
+    wait_ns(100.0);
+    send_trunk(exchange_frame(3, 200), 2);
+    wait_ns(100.0);
+    send_trunk(exchange_frame(1, 64), 3);
+    wait_ns(100.0);
+    send_in_order(4, 6, 3, 256);
+    wait_egress_idle(1000.0, "late case");
+
+    // several exchanges interleaved across trunks, each out of order
+    for (int round = 0; round < 3; round++) begin
+      bit [63:0] keys [6];
+      for (int k = 0; k < 6; k++) begin
+        exchange_key = random_key();
+        keys[k] = exchange_key;
+        send_trunk(exchange_frame(0, 64), k % 4);
+      end
+      wait_egress_idle(800.0, "mixed opening");
+      for (int count = 4; count >= 1; count--) begin
+        for (int k = 0; k < 6; k++) begin
+          exchange_key = keys[k];
+          send_trunk(exchange_frame(16'(count), source.range(64, 700)), (k + count) % 4);
+        end
+        wait_ns(120.0);
+      end
+      wait_egress_idle(2500.0, "mixed case");
+    end
+
+    // many exchanges at once, each shuffled in blocks of four across the trunks
+    fork
+      begin
+        for (int index = 0; index < 32; index++)
+          fork
+            shuffled_exchange(6);
+          join_none
+        wait fork;
+      end
+    join
+
+    drain(5000.0);
+    check_counters(0);
+  endtask
+
+  // Frames of one exchange reach trunk_rx at least 150 ns apart, more than a
+  // full trunk FIFO takes to drain, so that their lookups keep that order.
+  task automatic shuffled_exchange(int blocks);
+    bit [63:0] key;
+    int order [4];
+    int pick;
+    int swap;
+    fc_frame f;
+    key = random_key();
+    f = make_frame(key[63:40], key[39:16], key[15:0], 16'd0, source.range(64, 600), 1'b1, 1'b0);
+    send_trunk(f, source.range(0, 3));
+    for (int block = 0; block < blocks; block++) begin
+      for (int i = 0; i < 4; i++)
+        order[i] = 1 + 4 * block + i;
+      for (int i = 3; i > 0; i--) begin
+        pick = source.range(0, i);
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+      for (int i = 0; i < 4; i++) begin
+        while (f.arrive_ns == 0)
+          wait_ns(10.0);
+        wait_ns(150.0 + 10.0 * source.range(0, 5));
+        f = make_frame(key[63:40], key[39:16], key[15:0], 16'(order[i]), source.range(64, 600), 1'b1, 1'b0);
+        send_trunk(f, source.range(0, 3));
+      end
+    end
+  endtask
+
+  // TIMEOUT
+  task automatic run_timeout();
+    fc_frame stuck;
+    port_enable = 0;
+    ring_write(8'h04, 32'd16);
+    ring_expect(8'h04, 32'hFFFF, 32'd16);
+
+    // one lost count
+    exchange_key = random_key();
+    send_in_order(0, 1, 0, 64);
+    wait_egress_idle(500.0, "timeout opening");
+    send_trunk(exchange_frame(3, 300), 1);
+    send_trunk(exchange_frame(4, 64), 2);
+    wait_ns(30.0);
+    send_trunk(exchange_frame(5, 64), 1);
+    wait_egress_idle(2000.0, "single loss");
+    send_in_order(6, 7, 3, 64);
+    wait_egress_idle(500.0, "after single loss");
+
+    // two lost counts, then a lost frame that shows up late
+    exchange_key = random_key();
+    send_in_order(0, 0, 2, 64);
+    wait_egress_idle(500.0, "timeout opening");
+    send_trunk(exchange_frame(3, 64), 0);
+    send_trunk(exchange_frame(4, 1000), 3);
+    wait_egress_idle(2000.0, "double loss");
+    send_trunk(exchange_frame(1, 64), 1);
+    wait_egress_idle(500.0, "late after loss");
+    send_in_order(5, 6, 2, 64);
+    wait_egress_idle(500.0, "after double loss");
+
+    // frame stuck behind a stopped trunk past its timeout passes as late
+    ring_write(8'h04, 32'd256);
+    exchange_key = random_key();
+    send_in_order(0, 9, 0, 64);
+    wait_egress_idle(800.0, "stuck opening");
+    for (int count = 12; count <= 39; count++) begin
+      fc_frame f;
+      f = exchange_frame(16'(count), 2176);
+      send_trunk(f, 1 + (count % 3));
+    end
+    while (trunk_backlog(1) + trunk_backlog(2) + trunk_backlog(3) > 0)
+      wait_ns(20.0);
+    wait_ns(300.0);
+    stuck = exchange_frame(11, 2176);
+    stuck.deferred = 1;
+    send_trunk(stuck, 0);
+    wait_egress_idle(12000.0, "stuck frame");
+
+    drain(3000.0);
+    check_counters(1);
+  endtask
+
+  // WINDOW FULL AND PAGE EXHAUSTION
+  task automatic run_window_full();
+    fc_frame f;
+    bit [63:0] side_key;
+    port_enable = 0;
+
+    // Timeouts stay far off, so that every release here comes from the order rules.
+    ring_write(8'h04, 32'd2048);
+
+    // pages run out: 28 long frames held, 11 stops trunk 0, 10 arrives on trunk 1
+    exchange_key = random_key();
+    send_in_order(0, 9, 0, 64);
+    wait_egress_idle(800.0, "page opening");
+    for (int count = 12; count <= 39; count++) begin
+      f = exchange_frame(16'(count), 2176);
+      f.deferred = 1;
+      send_trunk(f, 1 + (count % 3));
+    end
+    while (trunk_backlog(1) + trunk_backlog(2) + trunk_backlog(3) > 0)
+      wait_ns(20.0);
+    wait_ns(300.0);
+    f = exchange_frame(11, 2176);
+    f.deferred = 1;
+    send_trunk(f, 0);
+    wait_ns(400.0);
+
+    // other trunks keep flowing while trunk 0 waits
+    side_key = exchange_key;
+    exchange_key = random_key();
+    send_in_order(0, 5, 3, 200);
+    wait_ns(600.0);
+    foreach (egress_pending[id])
+      if (egress_pending[id].key() == exchange_key)
+        fail($sformatf("%s on trunk 3 waited behind the stopped trunk", egress_pending[id].name()));
+    exchange_key = side_key;
+    f = exchange_frame(10, 64);
+    send_trunk(f, 1);
+    wait_egress_idle(8000.0, "page exhaustion case");
+
+    // window entries run out: more short frames held than any window depth
+    exchange_key = random_key();
+    send_in_order(0, 9, 0, 64);
+    wait_egress_idle(800.0, "window opening");
+    for (int count = 12; count <= 191; count++) begin
+      f = exchange_frame(16'(count), 64);
+      f.deferred = 1;
+      send_trunk(f, 1 + (count % 3));
+    end
+    wait_ns(1500.0);
+    side_key = exchange_key;
+    exchange_key = random_key();
+    send_in_order(0, 3, 0, 64);
+    wait_ns(500.0);
+    exchange_key = side_key;
+    send_in_order(10, 11, 0, 64);
+    wait_egress_idle(8000.0, "window full case");
+
+    drain(3000.0);
+    check_counters(1);
+  endtask
+
+  // NEW EXCHANGE
+  task automatic run_new_exchange();
+    fc_frame f;
+    port_enable = 0;
+
+    // frames 0 and 1 swapped across trunks
+    exchange_key = random_key();
+    send_trunk(exchange_frame(1, 256), 1);
+    wait_ns(100.0);
+    send_trunk(exchange_frame(0, 64), 2);
+    wait_egress_idle(6000.0, "swapped opening");
+    send_in_order(2, 3, 3, 64);
+    wait_egress_idle(500.0, "after swapped opening");
+
+    // miss of a non-opening frame, then its successors in order
+    exchange_key = random_key();
+    send_in_order(50, 52, 0, 128);
+    wait_egress_idle(6000.0, "miss case");
+    send_in_order(53, 54, 1, 64);
+    wait_egress_idle(500.0, "after miss");
+
+    // SEQ_CNT restarts at 0 with SOFi3 on an existing context
+    exchange_key = random_key();
+    send_in_order(0, 4, 2, 64);
+    wait_egress_idle(500.0, "restart opening");
+    f = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 0, 64, 1'b0, 1'b1);
+    send_trunk(f, 3);
+    wait_ns(100.0);
+    f = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 1, 64, 1'b0, 1'b0);
+    send_trunk(f, 0);
+    wait_ns(100.0);
+    f = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 2, 64, 1'b0, 1'b0);
+    send_trunk(f, 1);
+    wait_egress_idle(500.0, "restart case");
+
+    // responder's first frame: SOFi3, SEQ_CNT 0, First_Sequence clear
+    exchange_key = random_key();
+    for (int count = 0; count < 4; count++) begin
+      f = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 16'(count), 96, 1'b0,
+                     count == 0);
+      send_trunk(f, count % 4);
+      wait_ns(100.0);
+    end
+    wait_egress_idle(500.0, "responder case");
+
+    drain(3000.0);
+    check_counters(0);
+  endtask
+
+  // LINK DOWN
+  // Frames in flight when a member goes down may be cut on it.
+  function automatic void allow_ingress_cuts();
+    foreach (ingress_pending[id])
+      ingress_pending[id].cut_allowed = 1;
+  endfunction
+
+  task automatic run_link_down();
+    longint in_words;
+    longint out_words;
+    longint cycles;
+    longint frames_before;
+    longint delivered_before;
+    bit [31:0] discarded_before;
+
+    // member 1 congested: a low threshold, and its credits come back slowly
+    ring_write(8'h03, 32'd16);
+    fabric_credit_gap[1] = 6;
+    frames_before = trunk_frames[1];
+    ingress_running = 1;
+    wait_core(3000);
+    ingress_running = 0;
+    drain(10000.0);
+    fabric_credit_gap[1] = 0;
+    $display("member 1 took %0d of %0d frames while slow", trunk_frames[1] - frames_before, ingress_delivered);
+    if (4 * (trunk_frames[1] - frames_before) >= ingress_delivered)
+      fail("member 1 took a full share of frames while congested");
+    read_counters();
+    expect_counter(0, ingress_delivered, "FRAMES_IN");
+    expect_counter(1, ingress_resteered, "RESTEERED");
+    expect_counter(2, 0, "DISCARDED");
+    ring_write(8'h03, 32'd96);
+
+    // link of member 2 goes down under four-stream traffic
+    ingress_running = 1;
+    wait_core(1500);
+    allow_ingress_cuts();
+    member_changing = 1;
+    trunk_link_up[2] = 0;
+    update_eligibility();
+    wait_ns(50.0);
+    member_changing = 0;
+    allow_ingress_cuts();
+    wait_core(300);
+    measure_window(2500, in_words, out_words, cycles);
+    $display("FIGURE link_down_ingress_permille %0d", permille(in_words, cycles));
+    if (permille(in_words, cycles) < 700)
+      fail($sformatf("ingress fell to %0d per mille with three members up", permille(in_words, cycles)));
+    frames_before = trunk_frames[2];
+    trunk_link_up[2] = 1;
+    update_eligibility();
+    wait_core(3000);
+    if (trunk_frames[2] == frames_before)
+      fail("member 2 took no frame after its link came back");
+
+    // enable bit of member 3 cleared under traffic
+    allow_ingress_cuts();
+    member_changing = 1;
+    ring_write(8'h01, 32'h7);
+    member_changing = 0;
+    allow_ingress_cuts();
+    wait_core(2000);
+    frames_before = trunk_frames[3];
+    ring_write(8'h01, 32'hF);
+    wait_core(2000);
+    if (trunk_frames[3] == frames_before)
+      fail("member 3 took no frame after it was enabled again");
+    ingress_running = 0;
+    drain(5000.0);
+    read_counters();
+    expect_counter(0, ingress_delivered, "FRAMES_IN");
+    if (longint'(counter[2]) < ingress_cut)
+      fail($sformatf("DISCARDED is %0d, but %0d frames were cut at a member going down", counter[2], ingress_cut));
+    $display("frames cut at a member going down: %0d", ingress_cut);
+
+    // every member down: frames are discarded and counted
+    discarded_before = counter[2];
+    delivered_before = ingress_delivered;
+    trunk_link_up = 4'h0;
+    update_eligibility();
+    wait_ns(100.0);
+    for (int s = 0; s < 4; s++) begin
+      bit [63:0] key;
+      fc_frame f;
+      key = random_key();
+      f = make_frame(key[63:40], key[39:16], key[15:0], 16'(s), 64 + 100 * s, 1'b1, 1'b0);
+      f.cut_allowed = 1;
+      send_port(f, s);
+    end
+    wait_ns(400.0);
+    if (ingress_delivered != delivered_before)
+      fail("a frame left on a trunk while every member was down");
+    trunk_link_up = 4'hF;
+    update_eligibility();
+    wait_ns(100.0);
+    ingress_probes(4);
+    drain(2000.0);
+    read_counters();
+    expect_counter(2, longint'(discarded_before) + 4, "DISCARDED");
+    expect_counter(0, ingress_delivered, "FRAMES_IN");
+  endtask
+
+  // RING
+  task automatic run_ring();
+    bit served;
+    bit [31:0] value;
+    bit [31:0] first;
+    bit [3:0] reply_opcode;
+    bit [31:0] reply_data;
+
+    // reset values and identity
+    ring_expect(8'h00, 32'hFFFFFFFF, 32'h524F4201);
+    ring_expect(8'h01, 32'hF, 32'hF);
+    ring_expect(8'h02, 32'hFFFF, 32'h1111);
+    ring_expect(8'h03, 32'hFF, 32'd96);
+    ring_expect(8'h04, 32'hFFFF, 32'd256);
+    ring_expect(8'h05, 32'h1F, 32'h1F);
+    for (int a = 'h10; a <= 'h1A; a++)
+      ring_expect(8'(a), 32'hFFFFFFFF, 32'h0);
+
+    // writes and read-back
+    ring_write(8'h02, 32'h0000_2131);
+    ring_expect(8'h02, 32'hFFFF, 32'h2131);
+    ring_write(8'h03, 32'd40);
+    ring_expect(8'h03, 32'hFF, 32'd40);
+    ring_write(8'h04, 32'h0000_1234);
+    ring_expect(8'h04, 32'hFFFF, 32'h1234);
+    ring_write(8'h01, 32'h0000_000B);
+    ring_expect(8'h01, 32'hF, 32'hB);
+    ring_write(8'h00, 32'h1234_5678);
+    ring_expect(8'h00, 32'hFFFFFFFF, 32'h524F4201);
+    ring_write(8'h07, 32'hFFFF_FFFF);
+    ring_expect(8'h07, 32'hFFFFFFFF, 32'h0);
+    ring_expect(8'h40, 32'hFFFFFFFF, 32'h0);
+    trunk_link_up[3] = 0;
+    wait_ns(50.0);
+    ring_expect(8'h05, 32'h1F, 32'h17);
+    trunk_link_up[3] = 1;
+    ring_write(8'h01, 32'hF);
+    ring_write(8'h03, 32'd96);
+    ring_write(8'h04, 32'd256);
+
+    // steering follows MEMBER_ENABLE and WEIGHTS
+    ring_write(8'h01, 32'hB);
+    ingress_probes(12);
+    ring_write(8'h02, 32'h0000_3051);
+    ingress_probes(12);
+    ring_write(8'h01, 32'hF);
+    ring_write(8'h02, 32'h0000_1111);
+
+    // packets for other nodes and other opcodes pass unchanged
+    ring_access(4'h3, 4'h2, 8'h00, 32'hDEAD_BEEF, reply_opcode, reply_data);
+    if (reply_opcode != 4'h2 || reply_data != 32'hDEAD_BEEF)
+      fail("ring: a packet for another node was changed");
+    ring_access(ring_node_id, 4'h5, 8'h00, 32'h0102_0304, reply_opcode, reply_data);
+    if (reply_opcode != 4'h5 || reply_data != 32'h0102_0304)
+      fail("ring: a packet with an unknown opcode was changed");
+
+    // packets back to back, one idle cycle apart
+    ring_burst(served);
+    ring_expect(8'h03, 32'hFF, served ? 32'd50 : 32'd96);
+    ring_write(8'h03, 32'd96);
+
+    // counters and SNAPSHOT under traffic
+    new_pools();
+    ingress_running = 1;
+    egress_running = 1;
+    wait_core(1500);
+    ring_write(8'h1F, 32'h1);
+    ring_read(8'h10, first);
+    if (first == 0)
+      fail("ring: FRAMES_IN is 0 under traffic");
+    wait_core(500);
+    ring_read(8'h10, value);
+    if (value != first)
+      fail($sformatf("ring: FRAMES_IN changed from %0d to %0d without a SNAPSHOT", first, value));
+    ring_read(8'h13, value);
+    if (value == 0)
+      fail("ring: CUT_THROUGH is 0 under traffic");
+    ring_write(8'h1F, 32'h1);
+    ring_read(8'h10, value);
+    if (value <= first)
+      fail("ring: FRAMES_IN did not advance at the next SNAPSHOT");
+    ring_write(8'h02, 32'h0000_1111);
+    ring_expect(8'h02, 32'hFFFF, 32'h1111);
+    ingress_running = 0;
+    egress_running = 0;
+    drain(10000.0);
+    check_counters(0);
+
+    // accesses during a core reset are not served
+    rst_core_n = 0;
+    core_reset_ns = $realtime;
+    wait_ns(20.0);
+    ring_access(ring_node_id, 4'h2, 8'h00, 32'h0, reply_opcode, reply_data);
+    if (reply_opcode != 4'hE || reply_data != 32'h0)
+      fail($sformatf("ring: read during core reset answered %0h %08h, expected E", reply_opcode, reply_data));
+    ring_access(ring_node_id, 4'h1, 8'h02, 32'h0000_4444, reply_opcode, reply_data);
+    if (reply_opcode != 4'hD || reply_data != 32'h0000_4444)
+      fail($sformatf("ring: write during core reset answered %0h %08h, expected D", reply_opcode, reply_data));
+    rst_core_n = 1;
+    core_release_ns = $realtime;
+    model.clear();
+    wait_port_ready(2000.0);
+    ring_expect(8'h02, 32'hFFFF, 32'h1111);
+    ring_expect(8'h05, 32'h10, 32'h10);
+  endtask
+
+  // RESETS
+  task automatic relax_all_in_flight();
+    frame_queue queue;
+    foreach (ingress_pending[id])
+      ingress_pending[id].cut_allowed = 1;
+    foreach (egress_pending[id])
+      relax_frame(egress_pending[id]);
+    for (int t = 0; t < 4; t++) begin
+      if (present(trunk_current[t]))
+        relax_frame(trunk_current[t]);
+      queue = trunk_queue[t];
+      foreach (queue.items[i])
+        relax_frame(queue.items[i]);
+    end
+  endtask
+
+  task automatic run_reset(string domain);
+    realtime assert_ns;
+    longint delivered_before;
+    longint egress_before;
+    longint cut_before;
+    longint ingress_cut_before;
+    frame_queue queue;
+    fc_frame held_frame;
+    ring_write(8'h03, 32'd80);
+    new_pools();
+    if (domain == "trunk")
+      egress_trunk_enable = 4'b1101;
+    exchange_key = random_key();
+    send_in_order(0, 0, 0, 64);
+    ingress_running = 1;
+    egress_running = 1;
+    wait_core(1350 + source.range(0, 300));
+
+    // A held frame cut by the trunk reset keeps its place and leaves with error.
+    if (domain == "trunk") begin
+      held_frame = exchange_frame(2, 2176);
+      held_frame.must_leave = 1;
+      send_trunk(held_frame, 1);
+    end
+    wait_core(150);
+
+    // assert in mid-traffic
+    egress_running = 0;
+    relax_all_in_flight();
+    new_pools();
+    assert_ns = $realtime;
+    cut_before = egress_cut + egress_dropped;
+    ingress_cut_before = ingress_cut;
+    case (domain)
+      "core": begin
+        rst_core_n = 0;
+        core_reset_ns = $realtime;
+      end
+      "port": begin
+        rst_port_n = 0;
+        port_reset_ns = $realtime;
+      end
+      "trunk": begin
+        rst_trunk_n = 0;
+        trunk_reset_ns = $realtime;
+      end
+      default: begin
+        rst_ring_n = 0;
+        ring_reset_ns = $realtime;
+        ring_check_on = 0;
+      end
+    endcase
+    if (domain == "ring") begin
+      wait_ns(3.0 * ring_period);
+      ring_send(ring_node_id, 4'h2, 8'h00, 32'h0);
+      if (ring_replies.size() > 0)
+        fail("ring: a packet passed the node during the ring reset");
+    end
+    wait_ns(150.0);
+    relax_all_in_flight();
+
+    // frames not yet sent are dropped, so that the first ones after the reset are checked in full
+    for (int t = 0; t < 4; t++) begin
+      queue = trunk_queue[t];
+      queue.items.delete();
+    end
+    if (domain == "core") begin
+      model.clear();
+      member_enable_shadow = 4'hF;
+      weights_shadow = 16'h1111;
+      timeout_shadow = 16'd256;
+      set_timeout_bounds();
+    end
+    delivered_before = ingress_delivered;
+    egress_before = egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] + egress_frames[4];
+
+    // release and resume
+    case (domain)
+      "core": begin
+        rst_core_n = 1;
+        core_release_ns = $realtime;
+      end
+      "port": rst_port_n = 1;
+      "trunk": rst_trunk_n = 1;
+      default: begin
+        rst_ring_n = 1;
+        wait_ns(3.0 * ring_period);
+        ring_check_on = 1;
+        ring_check_from = ring_cycle + 8;
+      end
+    endcase
+    egress_running = 1;
+    egress_trunk_enable = 4'hF;
+    if (domain == "trunk") begin
+      wait_ns(60.0);
+      send_trunk(exchange_frame(1, 64), 2);
+      wait_ns(60.0);
+      send_trunk(exchange_frame(3, 64), 3);
+    end
+    if (domain == "ring") begin
+      ring_expect(8'h03, 32'hFF, 32'd80);
+      ring_expect(8'h00, 32'hFFFFFFFF, 32'h524F4201);
+    end else begin
+      wait_port_ready(2000.0);
+      if (domain == "core") begin
+        int sweep_cycles;
+        sweep_cycles = int'(($realtime - core_release_ns) / core_period);
+        $display("port_rx_ready rose %0d core cycles after the core reset ended", sweep_cycles);
+        if (sweep_cycles > 320)
+          fail($sformatf("port_rx_ready rose %0d core cycles after the core reset, the sweep takes 256", sweep_cycles));
+      end
+      if (domain == "core")
+        ring_expect(8'h03, 32'hFF, 32'd96);
+      else
+        ring_expect(8'h03, 32'hFF, 32'd80);
+    end
+    wait_core(2500);
+    ingress_running = 0;
+    egress_running = 0;
+    drain(15000.0);
+    if (ingress_delivered == delivered_before)
+      fail("no ingress frame passed after the reset");
+    if (egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] + egress_frames[4] == egress_before)
+      fail("no egress frame passed after the reset");
+    read_counters();
+    if (domain == "core" && longint'(counter[0]) > ingress_delivered - delivered_before + 8)
+      fail("FRAMES_IN kept counts from before the core reset");
+    if ((domain == "trunk" || domain == "port") && longint'(counter[2]) < ingress_cut - ingress_cut_before)
+      fail($sformatf("DISCARDED is %0d, but %0d ingress frames were cut off by the reset", counter[2],
+                     ingress_cut - ingress_cut_before));
+    if ((domain == "trunk" || domain == "port") && longint'(counter[10]) < egress_cut + egress_dropped - cut_before)
+      fail($sformatf("CUT_OFF is %0d, but %0d egress frames were ended with error or left unfinished by the reset",
+                     counter[10], egress_cut + egress_dropped - cut_before));
+    $display("reset of %s domain at %.1f ns: %0d ingress and %0d egress frames cut, %0d left unfinished",
+             domain, assert_ns, ingress_cut, egress_cut, egress_dropped);
+  endtask
+
+  // MAIN
+  initial begin
+    fork
+      begin
+        wait_ns(watchdog_ns);
+        fail($sformatf("watchdog: run did not finish within %.0f ns", watchdog_ns));
+        report_pending();
+        finish_run();
+      end
+    join_none
+    start_up();
+    case (test_name)
+      "workload":     run_workload();
+      "two_word":     run_two_word();
+      "reorder":      run_reorder();
+      "timeout":      run_timeout();
+      "window_full":  run_window_full();
+      "new_exchange": run_new_exchange();
+      "link_down":    run_link_down();
+      "ring":         run_ring();
+      "reset_core":   run_reset("core");
+      "reset_port":   run_reset("port");
+      "reset_trunk":  run_reset("trunk");
+      "reset_ring":   run_reset("ring");
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
