@@ -51,7 +51,7 @@ set_max_delay 800 -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # PORT GROUP INTERFACE, EAST
-set port_inputs [get_ports {port_rx_* port_tx_ready port_tx_credit[*]}]
+set port_inputs [get_ports {port_rx_valid[*] port_rx_data[*] port_rx_stream[*] port_rx_sof[*] port_rx_eof[*] port_rx_bytes[*] port_rx_error[*] port_tx_ready port_tx_credit[*]}]
 set port_outputs [get_ports {port_tx_valid[*] port_tx_data[*] port_tx_stream[*] port_tx_sof[*] port_tx_eof[*] port_tx_bytes[*] port_tx_error[*] port_rx_ready port_rx_credit[*]}]
 set port_clock [at_mean_arrival clk_port]
 set_input_delay {*}$port_clock -max 680 $port_inputs

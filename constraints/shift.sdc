@@ -27,7 +27,7 @@ set_load 5 [all_outputs]
 # TESTER INTERFACE
 # Every data port is timed against scan_clk in this mode, with 30% of the period each way.
 set tester_clock [at_mean_arrival scan_clk]
-set tester_inputs [get_ports {scan_in[*] rst_*_n port_rx_* port_tx_ready port_tx_credit[*] trunk_rx_* trunk_tx_ready[*] trunk_tx_credit[*] trunk_link_up[*] ring_in_* ring_node_id[*]}]
+set tester_inputs [get_ports {scan_in[*] rst_*_n port_rx_valid[*] port_rx_data[*] port_rx_stream[*] port_rx_sof[*] port_rx_eof[*] port_rx_bytes[*] port_rx_error[*] port_tx_ready port_tx_credit[*] trunk_rx_valid[*] trunk_rx_data[*] trunk_rx_sof[*] trunk_rx_eof[*] trunk_rx_bytes[*] trunk_rx_error[*] trunk_tx_ready[*] trunk_tx_credit[*] trunk_link_up[*] ring_in_data[*] ring_in_frame ring_node_id[*]}]
 set_input_delay {*}$tester_clock -max 3000 $tester_inputs
 set_input_delay {*}$tester_clock -min 0 $tester_inputs
 set_output_delay {*}$tester_clock -max 3000 [all_outputs]

@@ -304,9 +304,13 @@ Ordering rules
 The rules are applied per exchange, with counts compared modulo 2^16. Let
 ``d = (SEQ_CNT - E) mod 2^16``.
 
-1. **Opening.** A frame that opens the exchange (see Frame format) and finds
-   no context, or finds one with ``d`` of 32768 or more, starts the exchange
-   again: ``E`` is set to its SEQ_CNT and rule 2 applies.
+1. **Opening.** A frame that opens the exchange (see Frame format) starts
+   the exchange again, so that ``E`` is set to its SEQ_CNT and rule 2
+   applies, when it finds no context, when it finds one with ``d`` of 32768
+   or more, or when the exchange's context was made by a miss (rule 5) whose
+   frame is still held. The last case covers frames 0 and 1 of a new
+   exchange arriving swapped: frame 0 cuts through and frame 1 follows it on
+   stream 4 once frame 0 has ended.
 2. **In order** (``d = 0``). The frame cuts through on stream *t* and ``E``
    becomes SEQ_CNT + 1, unless the exchange's previous frame has not yet ended
    at the port output on another stream:
@@ -330,11 +334,15 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
    of the exchange is sent on stream 4 (queued or released), a frame of the
    exchange ends at the port output on a cut-through stream, or a timeout
    moves ``E``. Released frames therefore chain. A held frame is sent only
-   after all of its words have arrived.
+   after all of its words have arrived, and is released only while the
+   exchange's last in-order frame is not still leaving on a cut-through
+   stream; otherwise the end of that frame brings the release.
 7. **Timeout.** A held frame that has waited ``TIMEOUT`` without release makes
    ``E`` jump to the smallest count held for its exchange. The counts skipped
    are added to ``LOST``, except for the gap left by a miss (rule 5). The
-   release rule then goes on from there.
+   release rule then goes on from there. ``LOST`` counts skipped counts, so it
+   can include frames that left earlier because they were late, passed for
+   lack of a way, or belonged to a context that was since replaced.
 8. **No free way.** A frame that misses when all four ways of its set are in
    use (each has a frame held or not yet ended at the port output) passes
    through at once on stream *t* and is counted in ``NOWAY``.
@@ -351,8 +359,9 @@ Window full and page exhaustion
 The reorder buffer has 256 pages of 256 bytes (8 words). The window has
 ``WINDOW_DEPTH`` entries (parameter; 48 to 160).
 
-* A frame is held only when a window entry is free and nine pages are free
-  beyond those reserved for other held frames still being written. It then
+* A frame is held, or queued on stream 4, only when a window entry is free
+  and nine pages are free beyond those reserved for other held frames still
+  being written. It then
   reserves nine pages and returns the unused ones at its eof.
 * Otherwise only its trunk stops: the frame waits at the head of its trunk,
   and its context is looked up again before it goes on. Frames on the other
@@ -455,10 +464,14 @@ with opcode bit 3 set (0x9 or 0xA) and, for a read, the register's value in
 symbols 2 to 5. If the core domain is in reset or the access does not finish
 in time, it leaves with opcode ``0xD`` or ``0xE`` (bit 2 set: not served) and
 the data unchanged. Every other packet and symbol passes unchanged. Between
-packets ``frame`` must be low for at least one cycle.
+packets ``frame`` must be low for at least one cycle, and for at least three
+cycles between a write and a following read addressed to this node; a read
+sent sooner is answered 0xE.
 
 A write takes effect in the core domain before the packet's last symbol leaves
-the node. A read returns the value of one core cycle.
+the node. A read returns the value of one core cycle. The status of a write is
+decided when it is issued, so a write reported 0x9 is lost if the core domain
+is reset in that cycle (the reset restores every register anyway).
 
 Registers
 ---------
