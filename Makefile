@@ -1,0 +1,131 @@
+DESIGN := amadora_rob
+BUILD_ROOT := $(or $(realpath build),build)
+BUILD := $(BUILD_ROOT)/$(DESIGN)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+THREADS ?= 8
+WINDOW_DEPTH ?= 48
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+.PHONY: all flow synth floorplan place cts route eco final gds picture views clean_flow FORCE
+all: flow
+
+include tools/flow.mk
+
+# SOURCES
+RTL_FILES := rtl/amadora_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/ingress/*.sv rtl/trunk/*.sv \
+  rtl/egress/*.sv rtl/ring/*.sv)) rtl/amadora_rob.sv
+MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
+
+# The clock gate wrapper is synthesized onto the kit's integrated clock gate.
+SYNTH_FILES := $(filter-out rtl/lib/clock_mux.sv,$(RTL_FILES)) flow/clock_mux.v
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_PARAMS := WINDOW_DEPTH $(WINDOW_DEPTH)
+SYNTH_EFFORT := medium
+SYNTH_LEAK_PRICE := 0.04
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICGx*DC_* *_ASAP7_75t_R
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+    AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+    SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(addprefix $(LIB_DIR)/,fakeram_256x64.lib fakeram7_256x34.lib fakeram7_256x32.lib fakeregfile_64x64.lib)
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stamp holds a hash of the inputs and of the stamp before it, and is
+# rewritten only when that hash changes.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(TOOL_FILES)
+
+$(STAMPS)/1_synth: FORCE
+	$(call stamp,$(SYNTH_FILES) $(SDC_FUNC) $(TOOL_FILES),$(SYNTH_PARAMS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(SYNTH_LIBS))
+$(STAMPS)/2_floorplan: $(STAMPS)/1_synth FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl flow/clock_muxes.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl)
+$(STAMPS)/3_place: $(STAMPS)/2_floorplan FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
+$(STAMPS)/4_cts: $(STAMPS)/3_place FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl flow/scan.tcl)
+$(STAMPS)/5_route: $(STAMPS)/4_cts FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl)
+$(STAMPS)/6_eco: $(STAMPS)/5_route FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl)
+$(STAMPS)/6_final: $(STAMPS)/6_eco FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/finish.tcl)
+
+# STAGES
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth
+	$(call run_synth,$(LOGS)/1_synth.log)
+	cp $(SYNTH_DIR)/synth.v $@
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan $(BUILD)/1_synth.v
+	$(call run_pnr,flow/floorplan.tcl,$(BUILD)/1_synth.v,$(LOGS)/2_floorplan.log)
+
+$(BUILD)/3_place.odb: $(STAMPS)/3_place $(BUILD)/2_floorplan.odb
+	$(call run_pnr,flow/place.tcl,$(BUILD)/2_floorplan.odb,$(LOGS)/3_place.log)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts $(BUILD)/3_place.odb
+	$(call run_pnr,flow/cts.tcl,$(BUILD)/3_place.odb,$(LOGS)/4_cts.log)
+
+$(BUILD)/5_route.odb: $(STAMPS)/5_route $(BUILD)/4_cts.odb
+	$(call run_pnr,flow/route.tcl,$(BUILD)/4_cts.odb,$(LOGS)/5_route.log)
+
+$(BUILD)/6_eco.odb: $(STAMPS)/6_eco $(BUILD)/5_route.odb
+	$(call run_pnr,flow/eco.tcl,$(BUILD)/5_route.odb,$(LOGS)/6_eco.log)
+
+$(BUILD)/6_final.def: $(STAMPS)/6_final $(BUILD)/6_eco.odb
+	$(call run_pnr,flow/finish.tcl,$(BUILD)/6_eco.odb,$(LOGS)/6_final.log)
+
+# GDS
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    fakeram_256x64.lef fakeram7_256x34.lef fakeram7_256x32.lef fakeregfile_64x64.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty 'fake*' \
+	  --output $@ > $(LOGS)/6_gds.log 2>&1 || { tail -5 $(LOGS)/6_gds.log; exit 1; }
+
+# VIEWS
+# Each corner's timing view comes from a session that has only that corner
+# loaded; with several, the fast view takes the slow clock-to-output.
+VIEW_CORNERS := ss tt ff
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.def flow/views.tcl
+	$(call run_pnr,flow/views.tcl,$(BUILD)/6_final.odb,$(LOGS)/7_view_$*.log,CORNERS=$* SHIFT_SDC_FILE= VIEW_DIR=$(BUILD)/views)
+
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb ;
+
+# PICTURES
+PICTURE_RESOLUTION := 0.5
+$(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
+	@mkdir -p $(dir $@) $(LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+
+# TARGETS
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_eco.odb
+final: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+picture: $(BUILD)/pictures/3_place.png $(BUILD)/pictures/6_final.png
+flow: gds views picture
+
+clean_flow:
+	rm -rf $(BUILD)

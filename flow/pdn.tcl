@@ -1,0 +1,79 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6, and the mesh on M7 to M9 that the
+# bumps feed. The M6-M7 and M8-M9 vias get a wider cut pitch than the default
+# arrays, which break the V6 spacing rule and the GDS check on V8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -pitch $m7_pitch -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] -pitch $mesh_pitch -offset 2.000 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] -pitch $mesh_pitch -offset 2.000 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The SRAM supply pins are M4 bars across each macro; the core M5 straps run
+# over them and take them down.
+define_pdn_grid -name macros -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# BUMPS
+# Flip-chip pads on a square array, VDD and VSS offset by half a pitch so that
+# each pad lands on an M9 strap of its own net. Each pad is modelled as source
+# points along the strap under it; the sign-off takes them from bumps.csv.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set strap_x {}
+foreach net {VDD VSS} {
+  set xs {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      }
+    }
+  }
+  dict set strap_x $net [lsort -real -unique $xs]
+}
+set bumps [open $results/bumps.csv w]
+puts $bumps "net,layer,x,y"
+set bump_count {VDD 0 VSS 0}
+foreach net {VDD VSS} shift {0.0 0.5} {
+  set xs [dict get $strap_x $net]
+  set first [lindex $xs 0]
+  for {set column 0} {$first + ($column + $shift) * $bump_pitch <= $die_width} {incr column} {
+    set target [expr {$first + ($column + $shift) * $bump_pitch}]
+    set x [lindex $xs 0]
+    foreach strap $xs {
+      if {abs($strap - $target) < abs($x - $target)} {
+        set x $strap
+      }
+    }
+    for {set row 0} {($row + $shift + 0.5) * $bump_pitch <= $die_height} {incr row} {
+      set y [expr {($row + $shift + 0.5) * $bump_pitch}]
+      for {set point 0} {$point < $bump_points} {incr point} {
+        set offset [expr {($point - ($bump_points - 1) / 2.0) * $bump_pad / ($bump_points - 1)}]
+        puts $bumps [format "%s,M9,%.3f,%.3f" $net $x [expr {$y + $offset}]]
+      }
+      dict incr bump_count $net
+    }
+  }
+}
+close $bumps
+puts "bumps: [dict get $bump_count VDD] VDD, [dict get $bump_count VSS] VSS at $bump_pitch um"
