@@ -575,6 +575,7 @@ module amadora_rob_tb;
   int      trunk_credit [4];
   bit      trunk_ready_seen [4];
   bit      trunk_stop [4];
+  int      trunk_idle [4];
   fc_frame egress_pending [int unsigned];
 
   initial
@@ -584,6 +585,7 @@ module amadora_rob_tb;
       trunk_credit[t] = 0;
       trunk_ready_seen[t] = 0;
       trunk_stop[t] = 0;
+      trunk_idle[t] = 0;
       trunk_queue[t] = new();
     end
 
@@ -645,9 +647,14 @@ module amadora_rob_tb;
     if (!present(trunk_current[t]) && queue.items.size() > 0) begin
       trunk_current[t] = queue.items.pop_front();
       trunk_beat[t] = 0;
+      trunk_idle[t] = trunk_current[t].gap_beats;
     end
     if (!present(trunk_current[t]))
       return;
+    if (trunk_idle[t] > 0) begin
+      trunk_idle[t]--;
+      return;
+    end
     f = trunk_current[t];
     link_valid[t] = 1;
     link_beat[t] = f.beat(trunk_beat[t]);
@@ -658,7 +665,7 @@ module amadora_rob_tb;
     end
     if (trunk_beat[t] == 2) begin
       f.arrive_ns = $realtime;
-      if (!f.deferred && !f.free_order)
+      if (!f.deferred && !f.free_order && !f.own_check)
         model.arrive(f, $realtime, !model.previous_open(f));
     end
     if (trunk_beat[t] == f.beats() - 1) begin
@@ -687,6 +694,8 @@ module amadora_rob_tb;
   int           neighbor_owed [5];
   int           neighbor_mirror [5];
   bit           neighbor_hold_credit = 0;
+  bit           neighbor_hold_stream [5];
+  int           cut_open [bit [63:0]];    // in-order frames of an exchange leaving on streams 0 to 3
   fc_frame      neighbor_frame [5];
   byte_queue    neighbor_bytes [5];
   longint       egress_words = 0;
@@ -703,7 +712,17 @@ module amadora_rob_tb;
       neighbor_frame[s] = null;
       neighbor_bytes[s] = new();
       egress_frames[s] = 0;
+      neighbor_hold_stream[s] = 0;
     end
+
+  function automatic void egress_closed(fc_frame f);
+    model.output_end(f, $realtime);
+    f.out_end_ns = $realtime;
+    if (f.open_in_order) begin
+      f.open_in_order = 0;
+      cut_open[f.key()] = cut_open[f.key()] - 1;
+    end
+  endfunction
 
   // A frame cut before its first word was whole can only be placed by its
   // stream, so the oldest frame of that trunk that may be cut is taken.
@@ -758,16 +777,31 @@ module amadora_rob_tb;
       if (f.out_started)
         fail($sformatf("port_tx stream %0d: %s left twice", s, f.name()));
       f.out_started = 1;
+      f.out_stream = s;
+      f.out_start_ns = $realtime;
       if (s < 4 && s != f.trunk)
         fail($sformatf("port_tx stream %0d: %s came from trunk %0d", s, f.name(), f.trunk));
       if (f.deferred && !f.arrived && !f.free_order)
         model.arrive_deferred(f, $realtime, s);
-      if (f.cut_allowed && f.free_order)
+      if ((f.cut_allowed && f.free_order) || f.own_check)
         message = "";
       else
         message = model.output_start(f, s, $realtime);
       if (message != "")
         fail(message);
+
+      // release never beside an in-order frame on a cut-through stream
+      if (!(f.cut_allowed && f.free_order) && !f.own_check) begin
+        if (!cut_open.exists(f.key()))
+          cut_open[f.key()] = 0;
+        if (s == 4 && cut_open[f.key()] > 0)
+          fail($sformatf("port_tx stream 4: %s started while an in-order frame of its exchange was leaving on a cut-through stream",
+                         f.name()));
+        if (s < 4 && !f.free_order) begin
+          f.open_in_order = 1;
+          cut_open[f.key()] = cut_open[f.key()] + 1;
+        end
+      end
       if (f.latency_probe) begin
         realtime limit;
         realtime latency;
@@ -796,7 +830,7 @@ module amadora_rob_tb;
         fail($sformatf("port_tx stream %0d: %s", s, message));
       if (port_tx_error[lane] === 1'b1 && !f.error)
         egress_cut++;
-      model.output_end(f);
+      egress_closed(f);
       egress_frames[s]++;
       egress_pending.delete(f.id);
       neighbor_frame[s] = null;
@@ -815,7 +849,7 @@ module amadora_rob_tb;
         if (present(neighbor_frame[s])) begin
           egress_dropped++;
           neighbor_frame[s].cut_allowed = 1;
-          model.output_end(neighbor_frame[s]);
+          egress_closed(neighbor_frame[s]);
           egress_pending.delete(neighbor_frame[s].id);
           neighbor_frame[s] = null;
         end
@@ -826,7 +860,7 @@ module amadora_rob_tb;
           egress_word(lane);
       for (int s = 0; s < 5; s++) begin
         int grant;
-        grant = neighbor_hold_credit ? 0 : (neighbor_owed[s] > 2 ? 2 : neighbor_owed[s]);
+        grant = (neighbor_hold_credit || neighbor_hold_stream[s]) ? 0 : (neighbor_owed[s] > 2 ? 2 : neighbor_owed[s]);
         neighbor_grant[s] = 2'(grant);
         neighbor_owed[s] -= grant;
         neighbor_mirror[s] += grant;
@@ -984,30 +1018,10 @@ module amadora_rob_tb;
       @(posedge clk_ring);
   endtask
 
-  // An access that does not finish in time may leave unserved (0xD or 0xE,
-  // data unchanged), which back-to-back packets are allowed to provoke.
-  function automatic bit burst_reply_ok(bit [47:0] sent, bit [47:0] reply, bit [31:0] read_value);
-    if (reply[47:44] != sent[47:44] || reply[39:32] != sent[39:32])
-      return 0;
-    if (reply[43:40] == (sent[43:40] | 4'hC)) begin
-      ring_unserved++;
-      return reply[31:0] == sent[31:0];
-    end
-    if (sent[43:40] == 4'h1)
-      return reply[43:40] == 4'h9 && reply[31:0] == sent[31:0];
-    return reply[43:40] == 4'hA && reply[31:0] == read_value;
-  endfunction
-
-  task automatic ring_burst(output bit write_served);
-    bit [47:0] packets [4];
-    bit [47:0] reply;
-    packets[0] = {ring_node_id, 4'h2, 8'h00, 32'h0};
-    packets[1] = {4'h3, 4'h1, 8'h02, 32'h1234_5678};
-    packets[2] = {ring_node_id, 4'h1, 8'h03, 32'd50};
-    packets[3] = {ring_node_id, 4'h2, 8'h02, 32'h0};
-    write_served = 0;
+  // Packets go out with gaps[p] idle cycles after packet p, then the replies are collected.
+  task automatic ring_train(input bit [47:0] packets [5], input int gaps [5], input int count);
     ring_replies.delete();
-    foreach (packets[p]) begin
+    for (int p = 0; p < count; p++) begin
       for (int i = 0; i < 6; i++) begin
         @(posedge clk_ring);
         ring_in_frame <= #(drive_delay) 1'b1;
@@ -1016,27 +1030,88 @@ module amadora_rob_tb;
       @(posedge clk_ring);
       ring_in_frame <= #(drive_delay) 1'b0;
       ring_in_data <= #(drive_delay) 8'h00;
+      repeat (gaps[p] - 1)
+        @(posedge clk_ring);
     end
     repeat (14)
       @(posedge clk_ring);
+  endtask
+
+  // A read sent less than three idle cycles after a write to this node may
+  // be answered 0xE with its data unchanged, and so may a write sent right
+  // behind another access.
+  function automatic bit burst_reply_ok(bit [47:0] sent, bit [47:0] reply, bit [31:0] read_value, bit may_refuse);
+    if (reply[47:44] != sent[47:44] || reply[39:32] != sent[39:32])
+      return 0;
+    if (reply[43:40] == (sent[43:40] | 4'hC)) begin
+      ring_unserved++;
+      return may_refuse && reply[31:0] == sent[31:0];
+    end
+    if (sent[43:40] == 4'h1)
+      return reply[43:40] == 4'h9 && reply[31:0] == sent[31:0];
+    return reply[43:40] == 4'hA && reply[31:0] == read_value;
+  endfunction
+
+  task automatic ring_burst(output bit write_served);
+    bit [47:0] packets [5];
+    int gaps [5];
+    bit [47:0] reply;
+
+    // back to back, one idle cycle apart, with a deliberately early read
+    packets[0] = {ring_node_id, 4'h2, 8'h00, 32'h0};
+    packets[1] = {4'h3, 4'h1, 8'h02, 32'h1234_5678};
+    packets[2] = {ring_node_id, 4'h1, 8'h03, 32'd50};
+    packets[3] = {ring_node_id, 4'h2, 8'h02, 32'h0};
+    packets[4] = '0;
+    foreach (gaps[p])
+      gaps[p] = 1;
+    write_served = 0;
+    ring_unserved = 0;
+    ring_train(packets, gaps, 4);
     if (ring_replies.size() != 4) begin
       fail($sformatf("ring: %0d packets came back from a burst of 4", ring_replies.size()));
       return;
     end
     reply = ring_replies.pop_front();
-    if (!burst_reply_ok(packets[0], reply, 32'h524F4201))
+    if (!burst_reply_ok(packets[0], reply, 32'h524F4201, 1'b0))
       fail($sformatf("ring: burst read of ID came back as %012h", reply));
     reply = ring_replies.pop_front();
     if (reply != packets[1])
       fail($sformatf("ring: burst packet for another node came back as %012h", reply));
     reply = ring_replies.pop_front();
-    if (!burst_reply_ok(packets[2], reply, 32'h0))
+    if (!burst_reply_ok(packets[2], reply, 32'h0, 1'b1))
       fail($sformatf("ring: burst write came back as %012h", reply));
     write_served = reply[43:40] == 4'h9;
     reply = ring_replies.pop_front();
-    if (!burst_reply_ok(packets[3], reply, {16'h0, weights_shadow}))
-      fail($sformatf("ring: burst read of WEIGHTS came back as %012h", reply));
+    if (!burst_reply_ok(packets[3], reply, {16'h0, weights_shadow}, 1'b1))
+      fail($sformatf("ring: early read of WEIGHTS came back as %012h", reply));
     $display("ring: %0d of 3 accesses in a burst were not served", ring_unserved);
+  endtask
+
+  // A read exactly three idle cycles after a write must see the new value.
+  task automatic ring_spacing(input bit [7:0] congest);
+    bit [47:0] packets [5];
+    int gaps [5];
+    bit [47:0] reply;
+    packets[0] = {ring_node_id, 4'h1, 8'h03, 24'h0, congest};
+    packets[1] = {ring_node_id, 4'h2, 8'h03, 32'h0};
+    packets[2] = '0;
+    packets[3] = '0;
+    packets[4] = '0;
+    foreach (gaps[p])
+      gaps[p] = 1;
+    gaps[0] = 3;
+    ring_train(packets, gaps, 2);
+    if (ring_replies.size() != 2) begin
+      fail($sformatf("ring: %0d packets came back from a write and a read", ring_replies.size()));
+      return;
+    end
+    reply = ring_replies.pop_front();
+    if (!burst_reply_ok(packets[0], reply, 32'h0, 1'b0))
+      fail($sformatf("ring: write of CONGEST came back as %012h", reply));
+    reply = ring_replies.pop_front();
+    if (!burst_reply_ok(packets[1], reply, {24'h0, congest}, 1'b0))
+      fail($sformatf("ring: read of CONGEST three idle cycles after its write came back as %012h", reply));
   endtask
 
   task automatic ring_access(input bit [3:0] node, input bit [3:0] opcode, input bit [7:0] address,
@@ -1061,6 +1136,7 @@ module amadora_rob_tb;
   function automatic void set_timeout_bounds();
     model.timeout_min_ns = 15.0 * real'(timeout_shadow) * core_period;
     model.timeout_max_ns = (17.0 * real'(timeout_shadow) + 160.0 + 120.0) * core_period;
+    model.release_way_ns = 120.0 * core_period;
   endfunction
 
   task automatic ring_write(input bit [7:0] address, input bit [31:0] data);
@@ -1118,6 +1194,26 @@ module amadora_rob_tb;
     $display("counters: LOST %0d LATE %0d NOWAY %0d STOPS %0d CUT_OFF %0d",
              counter[6], counter[7], counter[8], counter[9], counter[10]);
   endtask
+
+  bit [31:0] counter_start [11];
+
+  task automatic mark_counters();
+    read_counters();
+    counter_start = counter;
+  endtask
+
+  // Reads one counter through a fresh snapshot, so the other copies go stale.
+  task automatic read_counter(int number, output bit [31:0] value);
+    ring_write(8'h1F, 32'h1);
+    ring_read(8'(8'h10 + number), value);
+    counter[number] = value;
+  endtask
+
+  function automatic void expect_delta(int number, longint expected, string name, string what);
+    if (longint'(counter[number] - counter_start[number]) != expected)
+      fail($sformatf("%s: %s rose by %0d, expected %0d", what, name, counter[number] - counter_start[number],
+                     expected));
+  endfunction
 
   function automatic void expect_counter(int number, longint expected, string name);
     if (longint'(counter[number]) != expected)
@@ -1557,6 +1653,31 @@ module amadora_rob_tb;
       wait_egress_idle(2500.0, "mixed case");
     end
 
+    // MC6 release beside a cut-through decision
+    mark_counters();
+    for (int gap = 0; gap <= 24; gap++) begin
+      fc_frame first;
+      fc_frame second;
+      fc_frame third;
+      exchange_key = random_key();
+      first = exchange_frame(0, 64);
+      second = exchange_frame(1, 64);
+      second.gap_beats = gap;
+      third = exchange_frame(2, 64);
+      send_trunk(first, 0);
+      send_trunk(second, 0);
+      wait_ns(8.0);
+      send_trunk(third, 1);
+      wait_egress_idle(1000.0, $sformatf("MC6 case at gap %0d", gap));
+      if (second.out_stream != 0 || third.out_stream != 4 || third.out_start_ns < second.out_end_ns)
+        fail($sformatf("MC6 at gap %0d: counts 1 and 2 left on streams %0d and %0d, count 2 at %.3f ns, count 1 ended at %.3f ns",
+                       gap, second.out_stream, third.out_stream, third.out_start_ns, second.out_end_ns));
+    end
+    read_counters();
+    expect_delta(5, 25, "RELEASED", "MC6");
+    expect_delta(6, 0, "LOST", "MC6");
+    expect_delta(7, 0, "LATE", "MC6");
+
     // many exchanges at once, each shuffled in blocks of four across the trunks
     fork
       begin
@@ -1632,6 +1753,40 @@ module amadora_rob_tb;
     wait_egress_idle(500.0, "late after loss");
     send_in_order(5, 6, 2, 64);
     wait_egress_idle(500.0, "after double loss");
+
+    // MC1 release beside cut-through
+    // A has more words than the eight initial credits of stream 0, so it
+    // stays open at the pins while the credits are withheld.
+    begin
+      fc_frame opening;
+      fc_frame early;
+      bit [31:0] lost_value;
+      mark_counters();
+      exchange_key = random_key();
+      neighbor_hold_stream[0] = 1;
+      opening = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 16'd65534, 640, 1'b0, 1'b1);
+      send_trunk(opening, 0);
+      while (opening.arrive_ns == 0)
+        wait_ns(5.0);
+      wait_ns(30.0);
+      early = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 16'd0, 64, 1'b0, 1'b0);
+      send_trunk(early, 1);
+      wait_core(560);
+      read_counter(6, lost_value);
+      if (lost_value != counter_start[6] + 1)
+        fail($sformatf("MC1: LOST rose by %0d at the timeout, expected 1", lost_value - counter_start[6]));
+      if (early.out_started || opening.done)
+        fail("MC1: stream 0 was stalled, yet count 0 left or count 65534 ended");
+      neighbor_hold_stream[0] = 0;
+      wait_egress_idle(1500.0, "MC1 case");
+      if (early.out_stream != 4 || early.out_start_ns < opening.out_end_ns)
+        fail($sformatf("MC1: count 0 left on stream %0d at %.3f ns, count 65534 ended at %.3f ns",
+                       early.out_stream, early.out_start_ns, opening.out_end_ns));
+      read_counters();
+      expect_delta(5, 1, "RELEASED", "MC1");
+      expect_delta(6, 1, "LOST", "MC1");
+      expect_delta(7, 0, "LATE", "MC1");
+    end
 
     // frame stuck behind a stopped trunk past its timeout passes as late
     ring_write(8'h04, 32'd256);
@@ -1719,14 +1874,23 @@ module amadora_rob_tb;
   // NEW EXCHANGE
   task automatic run_new_exchange();
     fc_frame f;
+    fc_frame g;
     port_enable = 0;
 
     // frames 0 and 1 swapped across trunks
+    // Frame 0 restarts the context that frame 1 made by its miss, so both
+    // leave well inside the timeout.
     exchange_key = random_key();
-    send_trunk(exchange_frame(1, 256), 1);
+    g = exchange_frame(1, 256);
+    send_trunk(g, 1);
     wait_ns(100.0);
-    send_trunk(exchange_frame(0, 64), 2);
-    wait_egress_idle(6000.0, "swapped opening");
+    f = exchange_frame(0, 64);
+    f.latency_probe = 1;
+    send_trunk(f, 2);
+    wait_egress_idle(1500.0, "swapped opening");
+    if (f.out_stream != 2 || g.out_stream != 4 || g.out_start_ns < f.out_end_ns)
+      fail($sformatf("swapped opening: frames 0 and 1 left on streams %0d and %0d, frame 1 at %.3f ns, frame 0 ended at %.3f ns",
+                     f.out_stream, g.out_stream, g.out_start_ns, f.out_end_ns));
     send_in_order(2, 3, 3, 64);
     wait_egress_idle(500.0, "after swapped opening");
 
@@ -1760,9 +1924,118 @@ module amadora_rob_tb;
       wait_ns(100.0);
     end
     wait_egress_idle(500.0, "responder case");
-
     drain(3000.0);
     check_counters(0);
+
+    ring_write(8'h04, 32'd16);
+    late_opening_case();
+    timeout_race_case();
+    drain(3000.0);
+    check_counters(0);
+  endtask
+
+  // MC3 late opening restarts
+  // Count 1 is longer than the eight initial credits of stream 4, so it
+  // stays open at the pins while the credits are withheld.
+  task automatic late_opening_case();
+    fc_frame count_one;
+    fc_frame count_zero;
+    fc_frame count_two;
+    mark_counters();
+    exchange_key = random_key();
+    neighbor_hold_stream[4] = 1;
+    count_one = exchange_frame(1, 512);
+    send_trunk(count_one, 1);
+    wait_core(620);
+    if (!count_one.out_started)
+      fail("MC3: count 1 did not start on stream 4 after its timeout");
+    count_zero = exchange_frame(0, 64);
+    send_trunk(count_zero, 0);
+    wait_ns(150.0);
+    neighbor_hold_stream[4] = 0;
+    wait_egress_idle(800.0, "MC3 restart");
+    if (count_zero.out_stream != 4 || count_zero.out_start_ns < count_one.out_end_ns)
+      fail($sformatf("MC3: count 0 left on stream %0d at %.3f ns, expected on stream 4 behind count 1",
+                     count_zero.out_stream, count_zero.out_start_ns));
+    count_two = exchange_frame(2, 64);
+    send_trunk(count_two, 1);
+    wait_egress_idle(1500.0, "MC3 timeout");
+    if (count_two.out_stream != 4)
+      fail($sformatf("MC3: count 2 left on stream %0d", count_two.out_stream));
+    read_counters();
+    expect_delta(5, 3, "RELEASED", "MC3");
+    expect_delta(6, 1, "LOST", "MC3");
+    expect_delta(7, 0, "LATE", "MC3");
+  endtask
+
+  // MC5 late frame at a timeout jump
+  // Counts 5 and 6 race the timeout, so the case judges them itself and
+  // hands the LOST and LATE it read on to the model.
+  bit [31:0] race_lost;
+  bit [31:0] race_late;
+
+  task automatic timeout_race(int offset, output bit late);
+    fc_frame count_five;
+    fc_frame count_six;
+    bit [31:0] lost_after;
+    bit [31:0] late_after;
+    exchange_key = random_key();
+    send_in_order(0, 4, 0, 64);
+    wait_egress_idle(500.0, "MC5 opening");
+    count_six = exchange_frame(6, 64);
+    count_six.own_check = 1;
+    count_five = exchange_frame(5, 64);
+    count_five.own_check = 1;
+    send_trunk(count_six, 0);
+    wait_core(offset);
+    send_trunk(count_five, 1);
+    wait_egress_idle(1500.0, $sformatf("MC5 case at offset %0d", offset));
+    read_counter(6, lost_after);
+    ring_read(8'h17, late_after);
+    late = late_after != race_late;
+    if (count_five.out_stream != 1 || count_six.out_stream != 4)
+      fail($sformatf("MC5 at offset %0d: counts 5 and 6 left on streams %0d and %0d", offset,
+                     count_five.out_stream, count_six.out_stream));
+    if (lost_after - race_lost != late_after - race_late || lost_after - race_lost > 1)
+      fail($sformatf("MC5 at offset %0d: LOST rose by %0d and LATE by %0d", offset, lost_after - race_lost,
+                     late_after - race_late));
+    else if (!late && count_six.out_start_ns < count_five.out_end_ns)
+      fail($sformatf("MC5 at offset %0d: count 6 started at %.3f ns before count 5 ended at %.3f ns", offset,
+                     count_six.out_start_ns, count_five.out_end_ns));
+    model.lost += longint'(lost_after - race_lost);
+    model.late += longint'(late_after - race_late);
+    race_lost = lost_after;
+    race_late = late_after;
+  endtask
+
+  // The offsets of the case come first. The timeout also waits for the
+  // window scan, so the offset then grows in steps of eight until count 5
+  // passes as late, and the last step is swept cycle by cycle.
+  task automatic timeout_race_case();
+    bit late;
+    int late_runs;
+    int offset;
+    late_runs = 0;
+    read_counter(6, race_lost);
+    ring_read(8'h17, race_late);
+    for (offset = 224; offset <= 272; offset++) begin
+      timeout_race(offset, late);
+      late_runs += int'(late);
+    end
+    offset = 272;
+    while (late_runs == 0 && offset < 512) begin
+      offset += 8;
+      timeout_race(offset, late);
+      late_runs += int'(late);
+    end
+    if (late_runs == 0)
+      fail("MC5: count 5 never passed as late, the timeout was not reached");
+    else if (offset > 272)
+      for (int step = offset - 7; step < offset; step++) begin
+        timeout_race(step, late);
+        late_runs += int'(late);
+      end
+    $display("MC5: count 5 passed as late at %0d offsets, the first coarse one %0d", late_runs, offset);
   endtask
 
   // LINK DOWN
@@ -1923,9 +2196,11 @@ module amadora_rob_tb;
     if (reply_opcode != 4'h5 || reply_data != 32'h0102_0304)
       fail("ring: a packet with an unknown opcode was changed");
 
-    // packets back to back, one idle cycle apart
+    // packets back to back, and the spacing of a read behind a write
     ring_burst(served);
     ring_expect(8'h03, 32'hFF, served ? 32'd50 : 32'd96);
+    ring_spacing(8'd60);
+    ring_expect(8'h03, 32'hFF, 32'd60);
     ring_write(8'h03, 32'd96);
 
     // counters and SNAPSHOT under traffic
@@ -2128,6 +2403,9 @@ module amadora_rob_tb;
 
   // MAIN
   initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "new_exchange")
+      watchdog_ns = 120000.0;
     fork
       begin
         wait_ns(watchdog_ns);

@@ -87,6 +87,8 @@ package rob_reference;
 
     // egress
     int          trunk;
+    int          gap_beats;             // idle trunk cycles ahead of beat 0
+    bit          own_check;             // outcome checked by its directed case, not the model
     bit          deferred;              // arrival applied by the test or at output
     bit          arrived;
     realtime     arrive_ns;             // beat 2 driven at trunk_rx
@@ -97,6 +99,10 @@ package rob_reference;
     bit          must_leave;            // cut by a reset but must still leave in order
     bit          out_started;
     bit          done;
+    int          out_stream;
+    realtime     out_start_ns;
+    realtime     out_end_ns;
+    bit          open_in_order;         // in-order frame still leaving on a cut-through stream
 
     function new(int unsigned frame_id);
       id = frame_id;
@@ -118,6 +124,8 @@ package rob_reference;
       cut_allowed = 0;
       latency_probe = 0;
       trunk = 0;
+      gap_beats = 0;
+      own_check = 0;
       deferred = 0;
       arrived = 0;
       arrive_ns = 0;
@@ -128,6 +136,10 @@ package rob_reference;
       must_leave = 0;
       out_started = 0;
       done = 0;
+      out_stream = -1;
+      out_start_ns = 0;
+      out_end_ns = 0;
+      open_in_order = 0;
     endfunction
 
     function bit [63:0] key();
@@ -275,6 +287,8 @@ package rob_reference;
     fc_frame  last_decided;
     fc_frame  out_frame;                // ordered frame open at the port output
     int       out_stream;
+    fc_frame  miss_frame;               // frame whose miss made the context
+    realtime  cut_end_ns;               // last in-order frame ended on a cut-through stream
 
     function new();
       valid = 0;
@@ -284,6 +298,8 @@ package rob_reference;
       last_decided = null;
       out_frame = null;
       out_stream = -1;
+      miss_frame = null;
+      cut_end_ns = 0;
     endfunction
   endclass
 
@@ -301,6 +317,7 @@ package rob_reference;
     longint        held_at_least;
     realtime       timeout_min_ns;
     realtime       timeout_max_ns;
+    realtime       release_way_ns;
 
     function new();
       lost = 0;
@@ -309,6 +326,7 @@ package rob_reference;
       held_at_least = 0;
       timeout_min_ns = 0;
       timeout_max_ns = 0;
+      release_way_ns = 0;
     endfunction
 
     function exchange_state state(bit [63:0] key);
@@ -344,6 +362,14 @@ package rob_reference;
       end
     endfunction
 
+    function bit miss_still_held(exchange_state x);
+      if (!present(x.miss_frame))
+        return 0;
+      if (!x.held.exists(int'(x.miss_frame.seq_cnt)))
+        return 0;
+      return x.held[int'(x.miss_frame.seq_cnt)] == x.miss_frame;
+    endfunction
+
     // Arrival at the lookup. previous_ended tells whether the exchange's
     // last decided frame had already left the port output.
     function void arrive(fc_frame f, realtime now, bit previous_ended);
@@ -351,16 +377,18 @@ package rob_reference;
       bit [15:0] distance;
       x = state(f.key());
       f.arrived = 1;
-      if (f.opens() && (!x.valid || (16'(f.seq_cnt - x.expected) >= 16'd32768))) begin
+      if (f.opens() && (!x.valid || (16'(f.seq_cnt - x.expected) >= 16'd32768) || miss_still_held(x))) begin
         x.valid = 1;
         x.expected = f.seq_cnt;
         x.miss_gap = 0;
+        x.miss_frame = null;
       end
       if (!x.valid) begin
         f.missed = 1;
         x.valid = 1;
         x.expected = f.seq_cnt - 16'd255;
         x.miss_gap = 1;
+        x.miss_frame = f;
         hold(x, f, now);
         return;
       end
@@ -412,10 +440,16 @@ package rob_reference;
           return message;
       end else begin
         // A frame that missed in a full set passes through on its own stream.
+        // The context that its miss seemed to make was never written.
         if (stream == f.trunk && f.missed) begin
           noway_passes++;
           remove(x, f);
           f.free_order = 1;
+          if (x.miss_frame == f) begin
+            x.miss_frame = null;
+            if (x.held.size() == 0 && x.order.size() == 0)
+              x.valid = 0;
+          end
           return "";
         end
         if (x.order.size() > 0)
@@ -434,12 +468,15 @@ package rob_reference;
       return "";
     endfunction
 
-    function void output_end(fc_frame f);
+    function void output_end(fc_frame f, realtime now);
       exchange_state x;
       x = state(f.key());
       f.done = 1;
-      if (x.out_frame == f)
+      if (x.out_frame == f) begin
+        if (x.out_stream < 4)
+          x.cut_end_ns = now;
         x.out_frame = null;
+      end
     endfunction
 
     function void remove(exchange_state x, fc_frame f);
@@ -499,12 +536,18 @@ package rob_reference;
       arrive(f, now, 1'b0);
     endfunction
 
-    // Timeout: E jumps to the smallest held count.
+    // Timeout: E jumps to the smallest held count. A release that the timeout
+    // brings waits for an in-order frame still leaving on a cut-through
+    // stream, so its deadline runs from that frame's end when it is later.
     function string apply_timeout(exchange_state x, fc_frame f, realtime now);
       int smallest;
       bit [15:0] smallest_distance;
       realtime oldest;
+      realtime deadline;
       smallest_held(x, now, smallest, smallest_distance, oldest);
+      deadline = oldest + timeout_max_ns;
+      if (x.cut_end_ns + release_way_ns > deadline)
+        deadline = x.cut_end_ns + release_way_ns;
       if (smallest != int'(f.seq_cnt))
         return $sformatf("%s released past a timeout, but count %0d is held below it", f.name(), smallest);
       if (x.order.size() > 0)
@@ -512,9 +555,9 @@ package rob_reference;
       if (now - oldest < timeout_min_ns)
         return $sformatf("%s released by a timeout after %.1f ns, sooner than %.1f ns",
                          f.name(), now - oldest, timeout_min_ns);
-      if (now - oldest > timeout_max_ns && !x.bound_unknown)
-        return $sformatf("%s released by a timeout after %.1f ns, later than %.1f ns",
-                         f.name(), now - oldest, timeout_max_ns);
+      if (now > deadline && !x.bound_unknown)
+        return $sformatf("%s released by a timeout after %.1f ns, %.1f ns past its deadline",
+                         f.name(), now - oldest, now - deadline);
       if (!x.miss_gap)
         lost += longint'(smallest_distance);
       x.expected = f.seq_cnt;
