@@ -2,7 +2,7 @@
 module amadora_rob
   import amadora_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 128
+  parameter int WINDOW_DEPTH = 48
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic          clk_core,

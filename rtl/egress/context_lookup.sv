@@ -38,6 +38,7 @@ module context_lookup
   output logic [7:0]    probe_set,
   input  logic [3:0]    win_busy,
   input  logic [3:0]    win_matched,
+  input  logic [3:0]    win_miss,
   input  logic          free_first_valid,
   input  logic [7:0]    free_first,
   input  logic          free_last_valid,
@@ -296,6 +297,7 @@ module context_lookup
   logic [15:0] l3_seq_next;
   logic [15:0] l3_seq_miss;
   logic        l3_open;
+  logic [17:0] l3_way_tag;       // tag of the way a timeout reads
 
   logic [3:0]  c_tag_eq;
   logic [3:0]  c_invalid;
@@ -303,6 +305,7 @@ module context_lookup
   logic [3:0]  c_busy;
   logic [3:0]  c_on_release;
   logic [3:0]  c_on_other;
+  logic [3:0]  c_miss_held;        // way holds the frame whose miss made the context
   logic        c_ahead_set;        // lookup now in L3 is on the same set
   logic        c_ahead_tag_eq;
   logic [15:0] c_ahead_diff [3];   // by NEXT_AFTER, NEXT_SAME, NEXT_MISS
@@ -313,6 +316,7 @@ module context_lookup
     c_busy       = win_busy | trk_release;
     c_on_release = win_matched | trk_release;
     c_on_other   = 4'd0;
+    c_miss_held  = win_miss;
     for (int s = 0; s < 4; s++) begin
       c_busy = c_busy | trk_cut[4*s +: 4];
       if (2'(s) != l2_trunk)
@@ -337,6 +341,8 @@ module context_lookup
         c_on_release[d_way] = 1'b1;
       if (d_cut_slot && (d_trunk != l2_trunk))
         c_on_other[d_way] = 1'b1;
+      if (d_log && d_log_miss)
+        c_miss_held[d_way] = 1'b1;
     end
 
     // release write pushed in this cycle
@@ -360,13 +366,13 @@ module context_lookup
   logic [3:0]  l3_busy;
   logic [3:0]  l3_on_release;
   logic [3:0]  l3_on_other;
+  logic [3:0]  l3_miss_held;
   logic        l3_ahead_set;
   logic        l3_ahead_tag_eq;
   logic [15:0] l3_ahead_diff [3];
   logic        l3_sel_set;
   logic [1:0]  l3_sel_way;
   logic [15:0] l3_sel_diff;
-  logic [17:0] l3_way_tag;       // tag of the way a timeout reads
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n)
@@ -391,6 +397,7 @@ module context_lookup
     l3_busy         <= c_busy;
     l3_on_release   <= c_on_release;
     l3_on_other     <= c_on_other;
+    l3_miss_held    <= c_miss_held;
     l3_ahead_set    <= c_ahead_set;
     l3_ahead_tag_eq <= c_ahead_tag_eq;
     l3_ahead_diff   <= c_ahead_diff;
@@ -406,6 +413,7 @@ module context_lookup
   logic [3:0]  e_busy;
   logic [3:0]  e_on_release;
   logic [3:0]  e_on_other;
+  logic [3:0]  e_miss_held;
   logic [15:0] e_diff [4];
 
   always_comb begin
@@ -414,6 +422,7 @@ module context_lookup
     e_busy       = l3_busy;
     e_on_release = l3_on_release;
     e_on_other   = l3_on_other;
+    e_miss_held  = l3_miss_held;
     e_diff       = l3_diff;
 
     // release selected in the last cycle
@@ -427,7 +436,8 @@ module context_lookup
       if (d_write) begin
         e_tag_eq[d_way]  = l3_ahead_tag_eq;
         e_invalid[d_way] = 1'b0;
-        e_diff[d_way]    = l3_ahead_diff[d_variant];
+        e_diff[d_way]    = d_variant[1] ? l3_ahead_diff[2] :
+                           d_variant[0] ? l3_ahead_diff[1] : l3_ahead_diff[0];
       end
       if (d_touch)
         e_busy[d_way] = 1'b1;
@@ -435,6 +445,8 @@ module context_lookup
         e_on_release[d_way] = 1'b1;
       if (d_cut_slot && (d_trunk != l3_trunk))
         e_on_other[d_way] = 1'b1;
+      if (d_log && d_log_miss)
+        e_miss_held[d_way] = 1'b1;
     end
   end
 
@@ -445,6 +457,7 @@ module context_lookup
   logic        behind;            // count 32768 or more behind E
   logic        hit_on_release;
   logic        hit_on_other;
+  logic        hit_miss_held;
 
   always_comb begin
     hit     = 1'b0;
@@ -462,6 +475,7 @@ module context_lookup
     behind         = hit_diff[15];
     hit_on_release = e_on_release[hit_way];
     hit_on_other   = e_on_other[hit_way];
+    hit_miss_held  = e_miss_held[hit_way];
   end
 
   // victim way
@@ -529,7 +543,7 @@ module context_lookup
   logic        restart;
   logic        jump;
 
-  assign restart = l3_open && (!hit || behind);
+  assign restart = l3_open && (!hit || behind || hit_miss_held);
 
   // A timeout read also moves E up to the lowest held count, so that a
   // skipped frame arriving now is taken as late.

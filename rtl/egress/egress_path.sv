@@ -96,8 +96,6 @@ module egress_path
     );
   end
 
-  assign ev_cut_off = |gather_cut_off;
-
   // MERGE
   logic          eg_valid;
   logic [255:0]  eg_word;
@@ -167,6 +165,7 @@ module egress_path
   logic [7:0]    probe_set;
   logic [3:0]    win_busy;
   logic [3:0]    win_matched;
+  logic [3:0]    win_miss;
   logic          free_first_valid;
   logic [7:0]    free_first;
   logic          free_last_valid;
@@ -233,6 +232,7 @@ module egress_path
     .probe_set       (probe_set),
     .win_busy        (win_busy),
     .win_matched     (win_matched),
+    .win_miss        (win_miss),
     .free_first_valid(free_first_valid),
     .free_first      (free_first),
     .free_last_valid (free_last_valid),
@@ -394,6 +394,7 @@ module egress_path
     .probe_set       (probe_set),
     .probe_busy      (win_busy),
     .probe_matched   (win_matched),
+    .probe_miss      (win_miss),
     .free_first_valid(free_first_valid),
     .free_first      (free_first),
     .free_last_valid (free_last_valid),
@@ -554,6 +555,7 @@ module egress_path
   logic [9:0]    credit_add;
   logic          credit_reload;
   logic          tx_enabled;
+  logic [STREAMS_OUT-1:0] port_cut_off;
 
   output_mux u_mux (
     .clk_core     (clk_core),
@@ -610,7 +612,32 @@ module egress_path
     .port_tx_bytes (port_tx_bytes),
     .port_tx_error (port_tx_error),
     .port_tx_ready (port_tx_ready),
-    .port_tx_credit(port_tx_credit)
+    .port_tx_credit(port_tx_credit),
+    .ev_cut_off    (port_cut_off)
   );
+
+  // CUT-OFF EVENTS
+  // A reset can cut a frame on every gather and every stream in one cycle,
+  // while the counter takes one event a cycle, so the others wait here.
+  logic [4:0] cut_off_pending;
+  logic [4:0] cut_off_sum;
+
+  always_comb begin
+    cut_off_sum = cut_off_pending;
+    for (int t = 0; t < TRUNKS; t++)
+      cut_off_sum = cut_off_sum + 5'(gather_cut_off[t]);
+    for (int s = 0; s < STREAMS_OUT; s++)
+      cut_off_sum = cut_off_sum + 5'(port_cut_off[s]);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      cut_off_pending <= 5'd0;
+      ev_cut_off      <= 1'b0;
+    end else begin
+      cut_off_pending <= cut_off_sum - 5'(cut_off_sum != 5'd0);
+      ev_cut_off      <= (cut_off_sum != 5'd0);
+    end
+  end
 
 endmodule

@@ -121,21 +121,25 @@ module flight_tracker #(
     assign pop_tag[s]      = tag[head];
     assign pop_next[s]     = next[head];
 
+    // Each stream's probe is formed in its own variable and then assigned to
+    // its slice, because a shared vector written by several processes is read
+    // by synthesis as one driver per process.
+    logic       stream_hit;
+    logic [3:0] stream_ways;
+
     always_comb begin
-      slot_hit[s] = 1'b0;
+      stream_hit  = 1'b0;
+      stream_ways = 4'd0;
       for (int i = 0; i < CUT_DEPTH; i++) begin
         if (live[i] && has_slot[i] && (slot[i] == probe_slot))
-          slot_hit[s] = 1'b1;
+          stream_hit = 1'b1;
+        if (live[i] && has_slot[i] && (slot[i][9:2] == probe_set))
+          stream_ways[slot[i][1:0]] = 1'b1;
       end
     end
 
-    always_comb begin
-      probe_cut[4*s +: 4] = 4'd0;
-      for (int i = 0; i < CUT_DEPTH; i++) begin
-        if (live[i] && has_slot[i] && (slot[i][9:2] == probe_set))
-          probe_cut[4*s + int'(slot[i][1:0])] = 1'b1;
-      end
-    end
+    assign slot_hit[s]         = stream_hit;
+    assign probe_cut[4*s +: 4] = stream_ways;
   end
 
   assign slot_on_cut = |slot_hit;

@@ -27,7 +27,9 @@ module port_tx
   output logic [9:0]            port_tx_bytes,
   output logic [1:0]            port_tx_error,
   input  logic                  port_tx_ready,
-  input  logic [9:0]            port_tx_credit
+  input  logic [9:0]            port_tx_credit,
+
+  output logic [STREAMS_OUT-1:0] ev_cut_off     // frame left open at the pins by a port reset
 );
 
   // CORE DOMAIN
@@ -124,6 +126,25 @@ module port_tx
         credit_add[2*s +: 2] <= last_half ? 2'd0 : report_now[s];
     end
   end
+
+  // CUT-OFF EVENTS
+  // The port side marks for one port cycle the streams whose frame it leaves
+  // open, and the core counts each rising bit once.
+  logic [STREAMS_OUT-1:0] reset_open;
+  logic [STREAMS_OUT-1:0] reset_open_q;
+  logic [STREAMS_OUT-1:0] reset_open_d;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_open_q <= '0;
+      reset_open_d <= '0;
+    end else begin
+      reset_open_q <= reset_open;
+      reset_open_d <= reset_open_q;
+    end
+  end
+
+  assign ev_cut_off = reset_open_q & ~reset_open_d;
 
   // PORT DOMAIN
 
@@ -270,6 +291,20 @@ module port_tx
       cut        <= (cut | (core_up ? '0 : open_frame)) & ~ended;
     end
   end
+
+  // The word on the pins at the reset edge is not taken, so the frames left
+  // open are those that were open one port cycle before it.
+  logic [STREAMS_OUT-1:0] open_taken;
+
+  always_ff @(posedge clk_port) begin
+    if (!rst_port_n)
+      open_taken <= '0;
+    else
+      open_taken <= open_frame;
+  end
+
+  always_ff @(posedge clk_port)
+    reset_open <= (!rst_port_n && ready_q) ? open_taken : '0;
 
   // CREDITS
   // count is what the neighbor has granted less what left the pins. pending is the

@@ -54,6 +54,7 @@ module reorder_window #(
   input  logic [7:0]         probe_set,
   output logic [3:0]         probe_busy,
   output logic [3:0]         probe_matched,
+  output logic [3:0]         probe_miss,      // way holds a frame that made its context by a miss
 
   // FREE ENTRIES
   output logic               free_first_valid,
@@ -143,10 +144,14 @@ module reorder_window #(
   always_comb begin
     probe_busy    = 4'd0;
     probe_matched = 4'd0;
+    probe_miss    = 4'd0;
     for (int i = 0; i < DEPTH; i++) begin
       if (valid[i] && (slot[i][9:2] == probe_set)) begin
-        probe_busy[slot[i][1:0]]    = 1'b1;
-        probe_matched[slot[i][1:0]] = probe_matched[slot[i][1:0]] | matched[i];
+        probe_busy[slot[i][1:0]] = 1'b1;
+        if (matched[i])
+          probe_matched[slot[i][1:0]] = 1'b1;
+        if (miss[i] && !matched[i])
+          probe_miss[slot[i][1:0]] = 1'b1;
       end
     end
   end

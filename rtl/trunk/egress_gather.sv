@@ -179,11 +179,13 @@ module egress_gather
   assign header_blocked = (beat_index_next == 2'd2)
                        && ((look_state != LOOK_IDLE) || (decisions == 2'd2));
 
-  // At most two complete words wait. The third entry stays free for the
-  // word being packed or for the eof word of a cut frame.
+  // A read starts while one complete word at most waits. A word completed
+  // in the same cycle still leaves the third entry free, because the beat
+  // read now is the first of a new word, and only an eof can complete it.
+  // The eof word of a cut frame goes into the entry being packed.
   logic buffer_open;
 
-  assign buffer_open = (complete == 2'd0) || ((complete == 2'd1) && !word_done);
+  assign buffer_open = (complete <= 2'd1);
 
   assign rx_r_en = rx_r_usable && (rx_r_count != 7'd0) && buffer_open && !header_blocked;
 
