@@ -1,6 +1,3 @@
-# Tools of the flow and the rules that call them. The Makefile includes this
-# file; nothing outside tools/ names a tool.
-
 SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy

@@ -1,6 +1,3 @@
-# Synthesis of the block in gatesyn. Inputs come from the environment that
-# tools/flow.mk sets up, so the same script serves every netlist.
-
 set platform $env(PLATFORM_DIR)
 set out_dir $env(SYNTH_DIR)
 file mkdir $out_dir
