@@ -129,3 +129,53 @@ flow: gds views picture
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# VERIFICATION AND SIGN-OFF
+include tools/xcheck.mk
+include tools/equiv.mk
+include tools/checks.mk
+
+SIGNOFF_CONFIG := signoff/amadora_rob.toml
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: model xcheck equiv bench mutants early check_floorplan ci signoff check_clock_tree check_cell_shares own_checks
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
+
+early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+check_floorplan: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py
+
+signoff/power_sources.toml: $(BUILD)/bumps.csv scripts/power_sources.py
+	python3 scripts/power_sources.py $< > $@
+
+# OWN CHECKS
+check_clock_tree:
+	python3 scripts/clock_tree.py --netlist $(CHECK_LAYOUT)/6_final.v --spef $(CHECK_LAYOUT)/6_final.spef \
+	  --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/clock_tree
+
+check_cell_shares:
+	python3 scripts/cell_shares.py --def $(CHECK_LAYOUT)/6_final.def --platform $(PLATFORM_DIR)
+
+own_checks: xcheck check_scan check_clock_tree check_cell_shares
+
+# The whole sign-off, then the project's own checks. Both run to the end, and
+# the target fails if either failed.
+signoff: flow
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	  $(MAKE) -k own_checks || status=1; exit $$status
+
+# Every landing: sources, bench, mutants and coverage; the flow at full size to
+# the routed and final database; early constraints on the placed layout; the
+# floorplan and scan targets; equivalence of the last netlist with the RTL.
+ci:
+	bash scripts/ci.sh

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import glob
@@ -8,7 +7,6 @@ import re
 import sys
 
 MACRO_MASTERS = ("fakeram_256x64", "fakeram7_256x34", "fakeram7_256x32", "fakeregfile_64x64")
-SCAN_CHAINS = 16
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -302,11 +300,12 @@ def main():
                     pending.append(net_of.get((inst, "Y")))
         return ports
 
+    scan_chains = int(settings["scan_chains"])
     lengths = []
     problems = []
     scan_flops = sum(1 for entry in components.values() if entry[0].startswith("SDF"))
     stitched = 0
-    for chain in range(SCAN_CHAINS):
+    for chain in range(scan_chains):
         net = net_of.get(("PIN", "scan_in[%d]" % chain))
         if net is None:
             problems.append("chain %d: scan_in not connected" % chain)
@@ -345,8 +344,8 @@ def main():
             net = net_of.get((inst, "QN"))
         lengths.append(length)
         stitched += length
-    checker.check("scan chains", not problems and len(lengths) == SCAN_CHAINS,
-                  "%d chains" % SCAN_CHAINS if not problems else "; ".join(problems[:3]))
+    checker.check("scan chains", not problems and len(lengths) == scan_chains,
+                  "%d chains" % scan_chains if not problems else "; ".join(problems[:3]))
     checker.check("scan coverage", stitched == scan_flops, "%d of %d scan flops stitched" % (stitched, scan_flops))
     spread = max(lengths) - min(lengths) if lengths else 0
     checker.check("scan balance", spread <= max(8, 0.01 * max(lengths or [0])),
