@@ -1724,6 +1724,35 @@ module amadora_rob_tb;
   endtask
 
   // TIMEOUT
+  // The opening frame has more words than the eight initial credits of its
+  // stream, so it stays open at the pins while the credits are withheld.
+  task automatic release_beside_cut(int trunk, int done_before);
+    fc_frame opening;
+    fc_frame early;
+    bit [31:0] lost_value;
+    exchange_key = random_key();
+    neighbor_hold_stream[trunk] = 1;
+    opening = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 16'd65534, 640, 1'b0, 1'b1);
+    send_trunk(opening, trunk);
+    while (opening.arrive_ns == 0)
+      wait_ns(5.0);
+    wait_ns(30.0);
+    early = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 16'd0, 64, 1'b0, 1'b0);
+    send_trunk(early, (trunk + 1) % 4);
+    wait_core(560);
+    read_counter(6, lost_value);
+    if (lost_value != counter_start[6] + 32'(done_before) + 1)
+      fail($sformatf("MC1 on trunk %0d: LOST rose by %0d at the timeout, expected 1", trunk,
+                     lost_value - counter_start[6] - 32'(done_before)));
+    if (early.out_started || opening.done)
+      fail($sformatf("MC1 on trunk %0d: stream %0d was stalled, yet count 0 left or count 65534 ended", trunk, trunk));
+    neighbor_hold_stream[trunk] = 0;
+    wait_egress_idle(1500.0, "MC1 case");
+    if (early.out_stream != 4 || early.out_start_ns < opening.out_end_ns)
+      fail($sformatf("MC1 on trunk %0d: count 0 left on stream %0d at %.3f ns, count 65534 ended at %.3f ns",
+                     trunk, early.out_stream, early.out_start_ns, opening.out_end_ns));
+  endtask
+
   task automatic run_timeout();
     fc_frame stuck;
     port_enable = 0;
@@ -1755,38 +1784,16 @@ module amadora_rob_tb;
     wait_egress_idle(500.0, "after double loss");
 
     // MC1 release beside cut-through
-    // A has more words than the eight initial credits of stream 0, so it
-    // stays open at the pins while the credits are withheld.
-    begin
-      fc_frame opening;
-      fc_frame early;
-      bit [31:0] lost_value;
-      mark_counters();
-      exchange_key = random_key();
-      neighbor_hold_stream[0] = 1;
-      opening = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 16'd65534, 640, 1'b0, 1'b1);
-      send_trunk(opening, 0);
-      while (opening.arrive_ns == 0)
-        wait_ns(5.0);
-      wait_ns(30.0);
-      early = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 16'd0, 64, 1'b0, 1'b0);
-      send_trunk(early, 1);
-      wait_core(560);
-      read_counter(6, lost_value);
-      if (lost_value != counter_start[6] + 1)
-        fail($sformatf("MC1: LOST rose by %0d at the timeout, expected 1", lost_value - counter_start[6]));
-      if (early.out_started || opening.done)
-        fail("MC1: stream 0 was stalled, yet count 0 left or count 65534 ended");
-      neighbor_hold_stream[0] = 0;
-      wait_egress_idle(1500.0, "MC1 case");
-      if (early.out_stream != 4 || early.out_start_ns < opening.out_end_ns)
-        fail($sformatf("MC1: count 0 left on stream %0d at %.3f ns, count 65534 ended at %.3f ns",
-                       early.out_stream, early.out_start_ns, opening.out_end_ns));
-      read_counters();
-      expect_delta(5, 1, "RELEASED", "MC1");
-      expect_delta(6, 1, "LOST", "MC1");
-      expect_delta(7, 0, "LATE", "MC1");
-    end
+    // Each stream keeps its frames in flight in a few places, so the case
+    // runs four times on every trunk to meet each of them.
+    mark_counters();
+    for (int round = 0; round < 4; round++)
+      for (int trunk = 0; trunk < 4; trunk++)
+        release_beside_cut(trunk, 4 * round + trunk);
+    read_counters();
+    expect_delta(5, 16, "RELEASED", "MC1");
+    expect_delta(6, 16, "LOST", "MC1");
+    expect_delta(7, 0, "LATE", "MC1");
 
     // frame stuck behind a stopped trunk past its timeout passes as late
     ring_write(8'h04, 32'd256);
@@ -1818,6 +1825,24 @@ module amadora_rob_tb;
 
     // Timeouts stay far off, so that every release here comes from the order rules.
     ring_write(8'h04, 32'd2048);
+
+    // as many frames held as the smallest window has entries
+    // Every depth from 48 up takes them all, so none of them may stop its trunk.
+    mark_counters();
+    exchange_key = random_key();
+    send_in_order(0, 9, 0, 64);
+    wait_egress_idle(800.0, "full window opening");
+    for (int count = 11; count <= 58; count++)
+      send_trunk(exchange_frame(16'(count), 64), 1 + (count % 3));
+    while (trunk_backlog(1) + trunk_backlog(2) + trunk_backlog(3) > 0)
+      wait_ns(20.0);
+    wait_ns(300.0);
+    send_in_order(10, 10, 0, 64);
+    wait_egress_idle(3000.0, "full window case");
+    read_counters();
+    expect_delta(4, 48, "HELD", "window at 48 entries");
+    expect_delta(5, 48, "RELEASED", "window at 48 entries");
+    expect_delta(9, 0, "STOPS", "window at 48 entries");
 
     // pages run out: 28 long frames held, 11 stops trunk 0, 10 arrives on trunk 1
     exchange_key = random_key();
