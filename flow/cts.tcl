@@ -38,17 +38,19 @@ estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 
-# MACROS BACK ON THE TREE
-# Each macro clock pin gets a buffer of its own beside the register-tree leaf
-# nearest to the pin. The buffer is fed from the leaf's input net, or from
-# the net one level up where that buffer stands close by, whichever puts the
-# pin nearer the mean register arrival less the early offset; its size takes
-# up the rest. Taps further up the tree would need long branches of the
-# upper nets, which slow the registers below them.
-proc iterm_arrival {iterm} {
-  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+# TREE QUERIES
+# Late rising arrival at a pin, in functional mode at the slow corner unless
+# another scene is named; the pin property would give the worst of all.
+proc iterm_arrival {iterm {scene ss}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins [$iterm getName]]}
+  if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return $late
+  }
+  return 0.0
 }
 
+# Leaves and register clock pins below a clock net, through buffers,
+# inverters and clock gates.
 proc tree_leaves {root} {
   set leaves {}
   set registers {}
@@ -83,6 +85,134 @@ proc tree_leaves {root} {
   }
   return [list [dict values $leaves] $registers]
 }
+
+proc mean_arrival {registers {scene ss}} {
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $registers]} {incr index [expr {max(1, [llength $registers] / 200)}]} {
+    set sum [expr {$sum + [iterm_arrival [lindex $registers $index] $scene]}]
+    incr count
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+
+# The clock mux input that a clock port reaches through the tree's buffers.
+proc clock_mux_input {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        break
+      }
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return $iterm
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# CORE AND PORT TREES LEVEL
+# In functional mode clk_core and clk_port come in on pins of their own, and
+# paths between them must see only the residual skew, so the earlier of the
+# two gets buffers on its functional input of the clock mux. Trunk and ring
+# are asynchronous in this mode.
+set means {}
+foreach port {clk_core clk_port} {
+  set input [clock_mux_input $port]
+  set registers [lindex [tree_leaves [[[$input getInst] findITerm Y] getNet]] 1]
+  dict set means $port [list $input $registers [mean_arrival $registers]]
+}
+lassign [dict get $means clk_core] core_input core_registers core_mean
+lassign [dict get $means clk_port] port_input port_registers port_mean
+if {$core_mean < $port_mean} {
+  lassign [list $core_input $core_registers $core_mean $port_mean] input registers mean latest
+} else {
+  lassign [list $port_input $port_registers $port_mean $core_mean] input registers mean latest
+}
+set delays 0
+while {$mean < $latest - $balance_tolerance && $delays < 32} {
+  lassign [[$input getInst] getLocation] x y
+  insert_buffer -buffer_cell $tree_delay_buffer -load_pins [list [get_pins [$input getName]]] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name tree_delay -net_name tree_delay_net
+  incr delays
+  detailed_placement
+  estimate_parasitics -placement
+  set mean [mean_arrival $registers]
+}
+puts [format "functional mean register arrival: clk_core %.1f ps, clk_port %.1f ps, %d delay buffers, then %.1f ps" \
+  $core_mean $port_mean $delays $mean]
+set_dont_touch [get_cells -quiet tree_delay*]
+
+# SHIFT TREES LEVEL
+# The tree builder evens out the four trees in shift mode through the
+# scan_clk branches to the clock muxes, but the delay added above and the
+# fast corner leave them apart. Each mux's scan input moves to the scan_clk
+# net that brings its registers nearest the core tree's at the fast corner,
+# where the tester inputs and the paths between trees need hold.
+set scan_nets {}
+set nets [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [net_driver $net]
+  lappend scan_nets [list $net [expr {$driver eq "" ? 0.0 : [iterm_arrival $driver shift_ff]}]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+set scan_inputs {}
+foreach entry $scan_nets {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      set registers [lindex [tree_leaves [[$inst findITerm Y] getNet]] 1]
+      dict set scan_inputs [$inst getName] [list $iterm $registers]
+    }
+  }
+}
+set reference [mean_arrival [lindex [dict get $scan_inputs [[[clock_mux_input clk_core] getInst] getName]] 1] shift_ff]
+set moved 0
+dict for {mux entry} $scan_inputs {
+  lassign $entry iterm registers
+  set error [expr {[mean_arrival $registers shift_ff] - $reference}]
+  if {abs($error) <= $balance_tolerance} {
+    continue
+  }
+  set wanted [expr {[iterm_arrival [net_driver [$iterm getNet]] shift_ff] - $error}]
+  set best [$iterm getNet]
+  set best_gap 1e30
+  foreach candidate $scan_nets {
+    lassign $candidate net arrival
+    if {abs($arrival - $wanted) < $best_gap} {
+      set best_gap [expr {abs($arrival - $wanted)}]
+      set best $net
+    }
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set spread {}
+dict for {mux entry} $scan_inputs {
+  lappend spread [format "%s %.1f" $mux [expr {[mean_arrival [lindex $entry 1] shift_ff] - $reference}]]
+}
+puts "shift mode at the fast corner, against the core tree: [join $spread {, }] ps; $moved scan inputs moved"
+
+# MACROS BACK ON THE TREE
+# Each macro clock pin gets a buffer of its own beside the register-tree leaf
+# nearest to the pin. The buffer is fed from the leaf's input net, or from
+# the net one level up where that buffer stands close by, whichever puts the
+# pin nearer the mean register arrival less the early offset; its size takes
+# up the rest. Taps further up the tree would need long branches of the
+# upper nets, which slow the registers below them.
 
 # The leaf's input net and the one above it, each with the arrival at the
 # input of the tree buffer that it feeds and the wire from there to the leaf.
@@ -144,73 +274,8 @@ proc size_buffer {buffer iterm target} {
     }
   }
   $buffer swapMaster [$db findMaster $best]
-  return [expr {[iterm_arrival $iterm] - $target}]
 }
 
-# TREES LEVEL WITH EACH OTHER
-# In shift mode scan_clk drives all four trees, so a tree that is faster than
-# the slowest gets buffers at its root until its mean register arrival is
-# within balance_tolerance of it. In functional mode this keeps clk_core and
-# clk_port level; the trunk and ring clocks are asynchronous there.
-proc mean_arrival {registers} {
-  set sum 0.0
-  set count 0
-  for {set index 0} {$index < [llength $registers]} {incr index [expr {max(1, [llength $registers] / 400)}]} {
-    set sum [expr {$sum + [iterm_arrival [lindex $registers $index]]}]
-    incr count
-  }
-  return [expr {$sum / max(1, $count)}]
-}
-
-set tree_roots {}
-foreach port {clk_core clk_port clk_trunk clk_ring} {
-  set net [[$block findBTerm $port] getNet]
-  set mux ""
-  while {$mux eq ""} {
-    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set inst [$load getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm Y] getNet]
-    } else {
-      set mux $inst
-    }
-  }
-  set root [[$mux findITerm Y] getNet]
-  dict set tree_roots $port [list $mux $root [lindex [tree_leaves $root] 1]]
-}
-set latest 0.0
-dict for {port entry} $tree_roots {
-  lassign $entry mux root registers
-  set mean [mean_arrival $registers]
-  dict set tree_means $port $mean
-  set latest [expr {max($latest, $mean)}]
-}
-set delays 0
-dict for {port entry} $tree_roots {
-  lassign $entry mux root registers
-  set mean [dict get $tree_means $port]
-  while {$mean < $latest - $balance_tolerance && $delays < 64} {
-    lassign [$mux getLocation] x y
-    insert_buffer -buffer_cell $tree_delay_buffer -net [$root getName] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name tree_delay_$port -net_name tree_delay_net_$port
-    incr delays
-    detailed_placement
-    estimate_parasitics -placement
-    set previous $mean
-    set mean [mean_arrival $registers]
-    if {$mean <= $previous} {
-      break
-    }
-  }
-  puts [format "tree %s: mean register arrival %.1f ps, latest %.1f ps" $port $mean $latest]
-}
-puts "tree delay buffers: $delays"
-set_dont_touch [get_cells tree_delay_*]
-
-set hang_buffer_delay 18.0
-set hang_wire_delay 0.3
-set hang_tap_reach 40.0
 set domains {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
@@ -218,15 +283,11 @@ foreach entry $macro_clocks {
     continue
   }
   lassign [tree_leaves $root] leaves registers
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr {$sum + [iterm_arrival $register]}]
-  }
-  set mean [expr {$sum / max(1, [llength $registers])}]
   set places {}
   foreach leaf $leaves {
     lappend places [list $leaf {*}[$leaf getLocation]]
   }
+  set mean [mean_arrival $registers]
   dict set domains [$root getName] [list $mean $places]
   puts [format "clock root %s: %d registers, %d leaves, mean arrival %.1f ps" [$root getName] [llength $registers] [llength $leaves] $mean]
 }
@@ -276,6 +337,7 @@ foreach entry $hang_buffers {
   lassign $entry buffer iterm target
   size_buffer $buffer $iterm $target
 }
+set_dont_touch [get_cells macro_clock_buffer_*]
 
 set early {}
 set macro_report [open $reports/4_cts_macro_clocks.rpt w]
@@ -285,15 +347,11 @@ foreach entry $hang_buffers {
   lappend early $offset
   lassign [$iterm getAvgXY] found x y
   lassign [$buffer getLocation] buffer_x buffer_y
-  set source [net_driver [[$buffer findITerm A] getNet]]
-  puts $macro_report [format "%-70s early %6.1f ps, source %6.1f ps, buffer %5.1f um away" [$iterm getName] $offset \
-    [iterm_arrival $source] [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double([$block getDbUnitsPerMicron])}]]
+  puts $macro_report [format "%-70s early %6.1f ps, buffer %s %5.1f um away" [$iterm getName] $offset \
+    [[$buffer getMaster] getName] [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double([$block getDbUnitsPerMicron])}]]
 }
 close $macro_report
 puts [format "macro clock pins: %d, early by %.1f to %.1f ps" [llength $early] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
-
-# Repair keeps its hands off the buffers that set the tree and macro offsets.
-set_dont_touch [get_cells macro_clock_buffer_*]
 
 # SCAN LINKS BY CLOCK LEAF
 scan_restitch

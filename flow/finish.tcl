@@ -11,6 +11,8 @@ write_verilog $results/6_final.v
 check_placement
 drt::check_drc -output_file $reports/7_final_drc.rpt
 check_antennas -report_file $reports/7_final_antenna.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # PARASITICS AND TIMING
 use_extraction 6_final

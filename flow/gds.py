@@ -1,5 +1,3 @@
-"""Merge the routed DEF with the standard-cell layouts into one GDS."""
-
 import argparse
 import fnmatch
 import sys

@@ -3,9 +3,11 @@ set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 
-# Macros that would abut keep macro_gap apart, since their M4 obstructions
-# count as wide metal for the spacing rules. Macro origins sit on the M4 tracks in y and on the M5 tracks in x, so every
-# left-edge pin is on track in R0 and MY alike.
+# MACRO PLACEMENT
+# Macro origins sit on the M4 tracks in y and on the M5 tracks in x, so every
+# left-edge pin is on track whether the macro is mirrored or not. Macros that
+# would abut keep macro_gap apart, since their M4 obstructions count as wide
+# metal for the spacing rules.
 proc place_on_track {inst x y orientation} {
   global core_x core_y
   set track 0.048
@@ -100,8 +102,8 @@ foreach inst [instances_of fakeram7_256x32] {
 # REORDER BUFFER
 # Column pair s holds slice s of every bank, so the read mux of each 64-bit
 # lane sits in the corridor right below or above its column. Banks 0 to 3
-# form the north block, 4 to 7 the south block; in each block the row next to
-# the corridor holds the odd pair of banks. The clock pin is at the top of a
+# form the north block, 4 to 7 the south block, and banks 2, 3, 6 and 7 take
+# the rows next to the corridor. The clock pin is at the top of a
 # macro, so the rows that face away from the corridor are flipped and a
 # strip of rows runs along the core edge: every clock pin then has rows
 # within a few microns for its buffer.

@@ -14,7 +14,7 @@ report_stage 5_global_route
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -warn_on_max_buffer_count
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20 -warn_on_max_buffer_count
 detailed_placement
 check_placement
 # The detailed router only starts on a design that the global router could

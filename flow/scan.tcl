@@ -1,15 +1,4 @@
-# The router has no scan commands, so scan is done on the database: flops are
-# swapped for scan flops after the floorplan, and chains are stitched by
-# location after the first global placement.
-
-set scan_chains 16
-set scan_twins {
-  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
-  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
-}
-set lockup_master DLLx1_ASAP7_75t_L
-set scan_out_master AND2x2_ASAP7_75t_L
-
+# NETS
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -31,8 +20,9 @@ proc net_driver {net} {
 }
 
 # SWAP
-# Only plain flops are swapped, by a new instance of the same name since the
-# scan twin has more pins. The reset synchronizers' asynchronous flops
+# The router has no scan commands, so scan is inserted on the database. Only
+# plain flops are swapped, by a new instance of the same name since the scan
+# twin has more pins. The reset synchronizers' asynchronous flops
 # have no scan twin and stay out of the chains. Instance names are kept.
 proc scan_swap {} {
   global scan_twins
@@ -142,8 +132,6 @@ proc remove_port_driver {net} {
 # bands and cut into equal pieces, one per chain and visit, so the chains are
 # balanced within a flop per visit. A lockup latch on the launching clock sits
 # at each change of domain.
-set scan_domain_order {clk_trunk clk_core clk_ring clk_core clk_port}
-
 proc scan_stitch {} {
   global scan_chains scan_domain_order lockup_master scan_out_master
   set db [ord::get_db]
@@ -285,7 +273,7 @@ proc scan_loads_through_buffers {net} {
       set name [$inst getName]
       if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* $name]) || ($pin eq "B" && [string match scan_out_gate_* $name])} {
         lappend found $iterm
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
@@ -378,7 +366,7 @@ proc scan_restitch {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

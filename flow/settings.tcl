@@ -4,26 +4,19 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set grid 0.004                         ;# manufacturing grid of the kit
 
 # CORNERS
-# Setup is closed at SS, hold at FF and TT. The SRAM views are typical only.
+# Setup is closed at SS, hold at FF and TT; the derates come with the SDC.
 set corners {ss tt ff}
-set setup_corner ss
-set hold_corners {ff tt}
-set cell_derate 0.05
-set net_derate 0.05
-set macro_derate 0.10
 
-# SYNTHESIS
+# LIBRARIES
 set vt_order {LVT SLVT}                ;# the first Vt gives the flops and clock buffers
-set slvt_share_max 0.28
 
 # FLOORPLAN
 # The outline is fixed at RTL freeze. core_width and core_height are derived
 # in the floorplan notes from the scan netlist's area and the expected growth.
-set core_width 377.568
-set core_height 209.520
+set core_width 365.472
+set core_height 203.040
 set core_margin 2.160                  ;# die edge to core, eight rows
 set utilization_target 0.62
 set utilization_tolerance 0.03
@@ -59,6 +52,16 @@ set bump_pitch 35.0
 set bump_pad 16.0
 set bump_points 5                      ;# source points along the strap under one pad
 
+# SCAN
+set scan_chains 16
+set scan_twins {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set scan_domain_order {clk_trunk clk_core clk_ring clk_core clk_port}
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_out_master AND2x2_ASAP7_75t_L
+
 # PLACEMENT
 set place_density 0.68
 set east_band_density 0.45
@@ -71,13 +74,15 @@ set macro_clock_buffer_sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP
 set clock_max_skew 30
 set macro_clock_early 40               ;# macros are clocked this much ahead of the flops
 set balance_tolerance 8
+set hang_buffer_delay 18.0             ;# estimate of a macro clock buffer, ps
+set hang_wire_delay 0.3                ;# estimate of clock wire delay, ps per um
+set hang_tap_reach 120.0               ;# furthest tree buffer whose input net feeds a macro buffer
 set tree_delay_buffer BUFx2_ASAP7_75t_SL
 
 # TIMING REPAIR
 set setup_margin 10
-set hold_margin 5
-set hold_buffer_share_max 0.06
-set hold_buffer_cell BUFx2_ASAP7_75t_L
+set hold_margin 5                      ;# at the tree, where hold is first repaired
+set route_hold_margin -0.1             ;# just under 0: on global routes only true misses get buffers
 
 # ROUTING
 set signal_layers M2-M7

@@ -62,6 +62,10 @@ if {[string match *.odb $::env(STAGE_IN)]} {
 # decap-style clock gates are left to the tree and RVT is not in the mix.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC_* SDFL* *_ASAP7_75t_R}]
 
+# The delay cells are freed for hold repair: one gives the delay of several
+# buffers, which keeps the hold buffers inside their share of the area.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+
 # CONSTRAINTS
 # Both modes are timed at every corner, so hold repair also covers the scan
 # chains. The constraints carry their own derates. Behind the clock tree the
