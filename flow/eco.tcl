@@ -11,10 +11,11 @@ use_extraction 6_eco_before
 report_stage 6_eco_before
 
 # REPAIR
-# Only the last misses are left here. Fillers make way for the new cells, the
-# changed nets are routed again and everything else keeps its wires.
+# Only the last misses are left here, and the ends that meet hold by less
+# than eco_hold_margin. Fillers make way for the new cells, the changed nets
+# are routed again and everything else keeps its wires.
 set setup_misses [expr {[worst_over_scenes max] < 0}]
-set hold_misses [expr {[worst_over_scenes min] < 0}]
+set hold_misses [expr {[worst_over_scenes min] < $eco_hold_margin}]
 if {$setup_misses || $hold_misses} {
   remove_fillers
   global_route -start_incremental
@@ -22,7 +23,7 @@ if {$setup_misses || $hold_misses} {
     repair_timing -setup -setup_margin 0
   }
   if {$hold_misses} {
-    repair_timing -hold -hold_margin 0 -max_buffer_percent 20 -warn_on_max_buffer_count
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20 -warn_on_max_buffer_count
   }
   detailed_placement
   global_route -end_incremental -allow_congestion

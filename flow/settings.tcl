@@ -76,13 +76,14 @@ set macro_clock_early 40               ;# macros are clocked this much ahead of 
 set balance_tolerance 8
 set hang_buffer_delay 18.0             ;# estimate of a macro clock buffer, ps
 set hang_wire_delay 0.3                ;# estimate of clock wire delay, ps per um
-set hang_tap_reach 120.0               ;# furthest tree buffer whose input net feeds a macro buffer
+set hang_tap_reach 70.0                ;# furthest tree buffer whose input net feeds a macro buffer
 set tree_delay_buffer BUFx2_ASAP7_75t_SL
 
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5                      ;# at the tree, where hold is first repaired
 set route_hold_margin -0.1             ;# just under 0: on global routes only true misses get buffers
+set eco_hold_margin 5                  ;# on extracted wires, room for the sign-off's own extraction
 
 # ROUTING
 set signal_layers M2-M7
