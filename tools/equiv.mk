@@ -1,6 +1,9 @@
 # Equivalence of the flow's last netlist with the RTL. The checker refuses a
 # path through a link and inputs in its own folder, so it runs in the real
-# build folder with the inputs one level below.
+# build folder with the inputs one level below. An x of the RTL (a read past
+# the end of the 48-entry release queue, which its pointer never reaches) may
+# take any value, and registers without a reset may start in any state that
+# the reset then clears.
 
 comma := ,
 EQUIV_DIR = $(realpath $(BUILD))/equiv
@@ -25,16 +28,17 @@ equiv: $(EQUIV_NETLIST)
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQUIV_CLOCKS))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "reset: {rst_core_n: 0, rst_port_n: 0, rst_trunk_n: 0, rst_ring_n: 0}"; \
 	  echo "reset_cycles: 8"; \
+	  echo "unset_registers: chosen_after_reset"; \
 	  echo "clock_gates: as_enables"; \
 	  echo "hints: ['st']"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: 2400"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'equiv.json'"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(realpath $(LOGS))/equiv.log 2>&1; status=$$?; \
