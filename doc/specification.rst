@@ -155,3 +155,86 @@ It does not change throughput. It is the main area lever, at about 325 cells
 an entry, and the accepted range is 48 to 160. It is chosen from the first
 full synthesis so that the placed design, counting the clock tree, repair and
 hold buffers still to come, lands nearest the planned 76,000 cells.
+
+The first full synthesis placed WINDOW_DEPTH at 48, the smallest accepted
+depth, because even there the block lands above the planned 76,000 cells
+(see the runs record R01). The trade is a shorter reorder window: 48 frames
+can wait out of order before a trunk stops, and a full window stops only
+the trunk whose next frame needs an entry.
+
+Floorplan
+---------
+
+The outline is sized from the scan netlist. Synthesis gives 40,830 um2, of
+which 26,196 um2 are the 45 macros and 14,634 um2 standard cells. The clock
+trees, repair and hold buffers add 8 to 24% on ASAP7; we allow 25%, which
+gives 18,300 um2 of cells. At 62% utilization the core needs
+(18,300 + 26,196) / 0.62 = 71,800 um2, and at 1.8:1 that is 360 x 200 um.
+Rounded up to the row and track grid and to the macro rows, the core is
+365.5 x 203.0 um (74,195 um2) inside a 2.16 um margin, so the die is
+369.8 x 207.4 um. The outline is fixed at RTL freeze.
+
+The floorplan follows the data flow from west to east:
+
+* West band (to about 43 um): the eight trunk FIFO macros, trunk 0 north to
+  trunk 3 south. Each trunk's two FIFOs sit beside its own pins with their pin
+  edges facing an 18 um channel that holds both pointer halves and the
+  synchronizers.
+* Centre west: the four context ways and the page-link table as one row on
+  the north side, pins toward the decision logic below them, with the window,
+  release loop and merge under the row.
+* Centre east (from about 0.40 to 0.84 of the core width): the reorder buffer
+  in two blocks of 16 macros, north and south, each two rows of eight in
+  face-to-face pairs that share a pin channel. A corridor between the blocks
+  holds the bank read mux and the write queues.
+* East band: port registers, ingress buffer, parser, pairing and output mux,
+  placed at a lower density (45%) than the rest (68%).
+* Pins: port group east, trunks west in trunk order, ring, clocks, resets and
+  test pins north. Signals use M1 to M7; M8 and M9 carry only power.
+
+Macros and rows are placed by query from the scripts in ``flow/``, on the
+manufacturing grid and on track. Rows shorter than 14 um beside a macro are
+removed, so every cell lies within reach of a tap.
+
+Scan
+----
+
+Sixteen chains run through all four functional domains. Flops are swapped
+for scan flops after the floorplan and stitched by placement after a first
+global placement, with a lockup latch at every change of clock domain; the
+chains are balanced to 1,967 to 1,971 flops. Clock gates take ``scan_en`` on
+their test enable, so every flop shifts. ``scan_out`` is an AND of the chain
+tail with ``scan_en``, so it is constant in functional mode. The asynchronous
+reset synchronizers stay out of the chains.
+
+Clock trees and hold
+--------------------
+
+* Synthesis reads the clock-mux wrapper as a wire, because a mux ahead of the
+  registers stops it from turning enables into clock gates. The layout puts
+  one mux cell back at the root of each functional tree before scan and the
+  clock tree are built.
+* clk_core and clk_port are built to the same insertion delay, so paths
+  between them see only the residual skew.
+* Macro clock pins are taken off the tree before it is built and hung back
+  about 40 ps ahead of the flops, for hold into the 50 ps macro windows.
+* Hold is repaired at the fast corner with a small margin, and each repair is
+  checked against the slow corner in the same step. Hold buffers are held to
+  6% of standard-cell area and SLVT to 28% of cells.
+
+Power
+-----
+
+M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um and an
+M8/M9 mesh of 1.6 um straps at a 17.5 um pitch carry the supply. The block
+is fed from a flip-chip bump array on M9.
+
+The macros alone draw 77 mW (2 mW for each 256x64 macro and 1 mW for each of
+the others), about 1.0 W/mm2 over this die, and the whole block may reach
+3 W/mm2. On this kit a 50 um bump pitch with one source point a bump read
+2.7% of drop at 1.6 W/mm2, and points along the strap under a 16 um pad read
+1.3%. Drop scales with the square of the pitch, so at 3 W/mm2 a 50 um pitch
+with pads would read about 2.4%, over the 2% limit. A 35 um pitch halves it
+to about 1.2%, with margin for the share of the chip's own grid. We therefore
+use a 35 um pitch, VDD and VSS offset by half a pitch, and model each pad as
+five source points along the M9 strap under it.

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow at full size, WINDOW_DEPTH 48, judged by the
+flow's own timing after each stage (slack in ps, SS for setup, the worst of
+SS, TT and FF for hold, both modes). Overflow is global-route overflow, DRC
+the router's violations at the end, area the standard cells without fill
+(macros are 26,196 um2 more). A record of each run that decided something
+stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Hold buffers
+   * - R01
+     - 26f4dcd and earlier
+     - synthesis
+     - 88,202 (120,690 with muxes in synthesis)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,618
+     - 
+     - 
+   * - R02
+     - 7c71c72
+     - final, GDS
+     - 118,044
+     - +27.1
+     - 0
+     - +1.8 (shift, FF)
+     - 0
+     - 0
+     - 20,165
+     - 59%
+     - 7.86%
+   * - R03
+     - 6aeb3c2
+     - final, GDS
+     - 107,351
+     - +16.4
+     - 0
+     - +3.1 (both modes, FF)
+     - 0
+     - 0
+     - 19,105
+     - 61%
+     - 2.84%
