@@ -32,8 +32,9 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # BUMPS
-# Flip-chip pads on a square array, VDD and VSS offset by half a pitch so that
-# each pad lands on an M9 strap of its own net. Each pad is modelled as source
+# Flip-chip pads on a square array per net, VDD and VSS columns offset by half
+# a pitch so that each pad lands on an M9 strap of its own net. Both nets share
+# the rows, so that the rows nearest the north and south edges feed both rails. Each pad is modelled as source
 # points along the strap under it; the sign-off takes them from bumps.csv.
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -65,8 +66,8 @@ foreach net {VDD VSS} shift {0.0 0.5} {
         set x $strap
       }
     }
-    for {set row 0} {($row + $shift + 0.5) * $bump_pitch <= $die_height} {incr row} {
-      set y [expr {($row + $shift + 0.5) * $bump_pitch}]
+    for {set row 0} {($row + 0.5) * $bump_pitch <= $die_height} {incr row} {
+      set y [expr {($row + 0.5) * $bump_pitch}]
       for {set point 0} {$point < $bump_points} {incr point} {
         set offset [expr {($point - ($bump_points - 1) / 2.0) * $bump_pad / ($bump_points - 1)}]
         puts $bumps [format "%s,M9,%.3f,%.3f" $net $x [expr {$y + $offset}]]

@@ -128,11 +128,7 @@ module reg_file
   // Each counter adds into its low half and carries into the high half a cycle later, to
   // keep the adders short. The snapshot takes the low half at the copy and the high half
   // one cycle after, when that carry has landed.
-  logic [15:0] count_low     [COUNTERS];
-  logic [15:0] count_high    [COUNTERS];
-  logic        count_carry   [COUNTERS];
-  logic [15:0] snapshot_low  [COUNTERS];
-  logic [15:0] snapshot_high [COUNTERS];
+  logic [COUNTERS-1:0][31:0] snapshot_value;
   logic        take_snapshot_high;
 
   always_ff @(posedge clk_core) begin
@@ -152,30 +148,40 @@ module reg_file
       assign amount = {15'd0, event_q[c]};
     end
 
+    // Each counter keeps its registers inside its own block, so that no variable is written
+    // from several processes.
+    logic [15:0] count_low;
+    logic [15:0] count_high;
+    logic        count_carry;
+    logic [15:0] snapshot_low;
+    logic [15:0] snapshot_high;
+
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
-        count_low[c]   <= '0;
-        count_high[c]  <= '0;
-        count_carry[c] <= 1'b0;
+        count_low   <= '0;
+        count_high  <= '0;
+        count_carry <= 1'b0;
       end else begin
-        {count_carry[c], count_low[c]} <= {1'b0, count_low[c]} + {1'b0, amount};
-        count_high[c] <= count_high[c] + {15'd0, count_carry[c]};
+        {count_carry, count_low} <= {1'b0, count_low} + {1'b0, amount};
+        count_high <= count_high + {15'd0, count_carry};
       end
     end
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
-        snapshot_low[c]  <= '0;
-        snapshot_high[c] <= '0;
+        snapshot_low  <= '0;
+        snapshot_high <= '0;
       end else begin
         if (take_snapshot) begin
-          snapshot_low[c] <= count_low[c];
+          snapshot_low <= count_low;
         end
         if (take_snapshot_high) begin
-          snapshot_high[c] <= count_high[c];
+          snapshot_high <= count_high;
         end
       end
     end
+
+    assign snapshot_value[c] = {snapshot_high, snapshot_low};
   end
 
   // READ DATA
@@ -196,7 +202,7 @@ module reg_file
       default: begin
         for (int c = 0; c < COUNTERS; c++) begin
           if (counter_index == 8'(c)) begin
-            read_value = {snapshot_high[c], snapshot_low[c]};
+            read_value = snapshot_value[c];
           end
         end
       end
