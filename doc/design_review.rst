@@ -27,7 +27,7 @@ Ordinary operation
      - The frame is queued on stream 4 behind its predecessor, and a new
        window entry is also compared against the broadcast of the cycle in
        which it is logged.
-     - bench ``reorder``; pipeline model
+     - bench ``reorder`` (also MC6); pipeline model
    * - O2
      - A long held frame matched before its eof is written is read out faster
        than it is written, so stale words leave.
@@ -46,9 +46,11 @@ Ordinary operation
    * - O4
      - The single-port context table has no spare access at two-word frames.
      - medium
-     - Start-of-frame reads own their slots, writes use the other cycles from
-       a four-entry write-back queue that lookups compare against, and a
-       timeout jump writes nothing extra.
+     - Start-of-frame reads own their slots, and writes use the other cycles
+       from a write-back queue that lookups compare against. The queue holds
+       eight entries, because a decision and a release can both write in one
+       cycle. A timeout jump writes E once through the same queue (protocol
+       model counterexample MC5).
      - bench ``two_word`` (figure ``two_word_egress_permille``)
    * - O5
      - With uniform hashing the four streams collide on members, and ingress
