@@ -18,10 +18,20 @@ check_power_grid -net VSS
 use_extraction 6_final
 report_stage 7_final
 report_clock_latency > $reports/7_final_latency.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_limits.rpt
 report_power -scene tt > $reports/7_final_power.rpt
 
 # HAND-OFF VIEWS
 file mkdir $results/views
 write_abstract_lef -bloat_occupied_layers $results/views/$design.lef
 write_sdc $results/views/$design.sdc
+
+# DESIGN RULES
+# Sign-off holds the test_mode and scan_en nets to the limits too, although
+# both modes hold them constant. They are reported with that case analysis
+# lifted, so this comes after the views.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+set_mode func
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_limits.rpt
