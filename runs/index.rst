@@ -59,3 +59,27 @@ stands beside this table.
      - 19,105
      - 61%
      - 2.84%
+   * - R04
+     - add1006
+     - ECO on R03, final, GDS
+     - 110,008
+     - +19.8 (sign-off)
+     - 0
+     - +7.5 (sign-off, both modes, FF)
+     - 0
+     - 0
+     - 19,280
+     - 61%
+     - 3.62%
+   * - R05
+     - 3deed74 and add1006
+     - final, GDS
+     - 109,094
+     - +45.4
+     - 0
+     - +7.1 (both modes, FF)
+     - 0
+     - 0
+     - 19,255
+     - 61.5%
+     - 3.34%
