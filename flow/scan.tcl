@@ -288,6 +288,17 @@ proc scan_restitch {} {
   global scan_chains
   set block [ord::get_db_block]
   set moved 0
+
+  # The chain list is written again in the new order, with each flop's clock
+  # root as the first stitch found it.
+  set roots {}
+  set chain_file [open $::results/scan_chains.txt r]
+  while {[gets $chain_file line] >= 0} {
+    set fields [split $line " "]
+    dict set roots [lindex $fields 1] [lindex $fields 2]
+  }
+  close $chain_file
+  set chain_lines {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set elements {}
     set net [port_net "scan_in\[$chain\]"]
@@ -356,9 +367,17 @@ proc scan_restitch {} {
       if {[string match scan_out_gate_* $name]} {
         break
       }
+      if {[dict exists $roots $name]} {
+        lappend chain_lines "$chain $name [dict get $roots $name]"
+      }
       set previous [[$inst findITerm [expr {[string match scan_lockup_* $name] ? "Q" : "QN"}]] getNet]
     }
   }
+  set chain_file [open $::results/scan_chains.txt w]
+  foreach line $chain_lines {
+    puts $chain_file $line
+  }
+  close $chain_file
 
   # Buffers and inverters left without loads served only the old links.
   set removed 0
