@@ -236,12 +236,36 @@ proc tap_points {leaf root} {
       break
     }
     set driver [net_driver [$input getNet]]
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set inst [$driver getInst]
   }
   return $points
+}
+
+# A macro takes its clock only from a leaf that plain buffers join to the
+# root: a leaf behind a clock gate carries a gated clock.
+proc ungated {leaf root} {
+  set inst $leaf
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUF} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
 }
 
 proc predicted_arrival {point distance} {
@@ -285,7 +309,9 @@ foreach entry $macro_clocks {
   lassign [tree_leaves $root] leaves registers
   set places {}
   foreach leaf $leaves {
-    lappend places [list $leaf {*}[$leaf getLocation]]
+    if {[ungated $leaf $root]} {
+      lappend places [list $leaf {*}[$leaf getLocation]]
+    }
   }
   set mean [mean_arrival $registers]
   dict set domains [$root getName] [list $mean $places]
