@@ -76,3 +76,12 @@ set_input_delay {*}$ring_clock -max 1750 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 1750 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# SCAN INPUTS
+# In functional mode the scan inputs reach only scan pins that case analysis
+# holds off; they get the core clock's tester budget so that no input is left
+# without a delay.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_clock [at_mean_arrival clk_core]
+set_input_delay {*}$scan_clock -max 255 $scan_inputs
+set_input_delay {*}$scan_clock -min 0 $scan_inputs

@@ -22,6 +22,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# TESTER BUDGETS
+# In shift mode every data port is timed against scan_clk with 30% of its
+# period each way.
+
+[[timing.port]]
+name = ["port_*", "trunk_*", "ring_*", "rst_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # MACROS
 
 [[macro]]
