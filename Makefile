@@ -139,7 +139,7 @@ SIGNOFF_CONFIG := signoff/amadora_rob.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model xcheck equiv bench mutants early check_floorplan ci signoff check_clock_tree check_cell_shares own_checks
+.PHONY: model xcheck equiv bench mutants early check_floorplan layout_checks ci signoff check_clock_tree check_cell_shares own_checks
 model:
 	$(MAKE) -C model
 
@@ -153,7 +153,12 @@ early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 check_floorplan: $(BUILD)/3_place.def
-	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --routed-def $(BUILD)/6_final.def
+
+# Slack, slew, routing and placement of the flow's final layout, judged by the
+# sign-off with its pending list.
+layout_checks: $(BUILD)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) --only placement,routing,slack,electrical -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/layout
 
 signoff/power_sources.toml: $(BUILD)/bumps.csv scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@

@@ -340,6 +340,12 @@ proc scan_restitch {} {
           lappend order [lindex $member 1]
         }
       }
+      # A lockup latch's data pin is a functional load, so a synchronizer's
+      # first stage must not be the last flop before one.
+      if {[string match scan_lockup_* [$inst getName]] && [llength $piece] > 1 &&
+          [string match *stage1* [[lindex $order end] getName]]} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+      }
       lappend order $inst
       set piece {}
     }
