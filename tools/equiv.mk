@@ -38,7 +38,7 @@ equiv: $(EQUIV_NETLIST)
 	  echo "unset_registers: chosen_after_reset"; \
 	  echo "clock_gates: as_enables"; \
 	  echo "hints: ['st']"; \
-	  echo "budget_wall_s: 2400"; \
+	  echo "budget_wall_s: 1200"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'equiv.json'"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(realpath $(LOGS))/equiv.log 2>&1; status=$$?; \
