@@ -342,9 +342,15 @@ proc scan_restitch {} {
       }
       # A lockup latch's data pin is a functional load, so a synchronizer's
       # first stage must not be the last flop before one.
-      if {[string match scan_lockup_* [$inst getName]] && [llength $piece] > 1 &&
-          [string match *stage1* [[lindex $order end] getName]]} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+      if {[string match scan_lockup_* [$inst getName]] && [string match *stage1* [[lindex $order end] getName]]} {
+        set first_of_piece [expr {[llength $order] - [llength $piece]}]
+        for {set index [expr {[llength $order] - 2}]} {$index >= $first_of_piece} {incr index -1} {
+          if {![string match *stage1* [[lindex $order $index] getName]]} {
+            set moved_flop [lindex $order $index]
+            set order [linsert [lreplace $order $index $index] end $moved_flop]
+            break
+          }
+        }
       }
       lappend order $inst
       set piece {}
