@@ -83,3 +83,27 @@ stands beside this table.
      - 19,255
      - 61.5%
      - 3.34%
+   * - R06
+     - 22f3fb6
+     - final, GDS
+     - 109,779
+     - +29.9
+     - 0
+     - +7.5 (both modes, FF)
+     - 0
+     - 0
+     - 19,303
+     - 61.56%
+     - 3.51%
+   * - R07
+     - 6f1901f
+     - final, GDS
+     - 109,779
+     - +17.6 (sign-off)
+     - 0
+     - +7.2 (sign-off, both modes, FF)
+     - 0
+     - 0
+     - 19,303
+     - 61.56%
+     - 3.51%
