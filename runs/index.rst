@@ -107,3 +107,15 @@ stands beside this table.
      - 19,303
      - 61.56%
      - 3.51%
+   * - R08
+     - b99a894
+     - final, GDS
+     - 109,598
+     - +32.8
+     - 0
+     - +7.4 (both modes, FF)
+     - 0
+     - 0
+     - 19,307
+     - 61.57%
+     - 3.49%

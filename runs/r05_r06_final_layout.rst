@@ -64,3 +64,29 @@ list again, and R06's list passes the simulation.
    * - Scan shift simulation
      - FAIL (stale list)
      - PASS
+
+R07 and R08: the synchronizer before a lockup latch
+---------------------------------------------------
+
+The crossing check of R06 found a Gray-pointer synchronizer's first stage as
+the last flop of a chain piece, feeding a lockup latch whose data pin is a
+functional load. R07 swapped such a stage with the flop before it, which was
+not enough where two first stages ended a piece together:
+
+.. code-block:: text
+
+   OPEN  crossings    9 of 10 items passed
+           fail synchroniser/...: stage 1 of 2 (g_trunk[0].u_member.u_tx_fifo.u_sync_write_pointer.stage1[5])
+                must feed one flip-flop of its own clock and nothing else, and feeds ...stage2[5], scan_lockup_12_48
+
+R08 moves the last other flop of the piece to its end. Sign-off on R08:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  crossings    10 of 11 items passed
+           fail pending/*: nothing fails under the pending row amadora_rob:crossings: remove the row
+
+The crossing row was then removed. R07's sign-off slack (setup +17.6 ps at
+SS, hold +7.2 ps at FF) and electrical checks passed; R08's were started
+last and are recorded in the runs table only from the flow.
