@@ -202,7 +202,7 @@ Scan
 Sixteen chains run through all four functional domains. Flops are swapped
 for scan flops after the floorplan and stitched by placement after a first
 global placement, with a lockup latch at every change of clock domain; the
-chains are balanced to 1,967 to 1,971 flops. Clock gates take ``scan_en`` on
+chains are balanced to 1,969 to 1,973 flops. Clock gates take ``scan_en`` on
 their test enable, so every flop shifts. ``scan_out`` is an AND of the chain
 tail with ``scan_en``, so it is constant in functional mode. The asynchronous
 reset synchronizers stay out of the chains.
