@@ -111,9 +111,9 @@ stands beside this table.
      - b99a894
      - final, GDS
      - 109,598
-     - +32.8
+     - +13.4 (sign-off)
      - 0
-     - +7.4 (both modes, FF)
+     - +7.1 (sign-off, both modes, FF)
      - 0
      - 0
      - 19,307

@@ -87,6 +87,14 @@ R08 moves the last other flop of the piece to its end. Sign-off on R08:
    FAIL  crossings    10 of 11 items passed
            fail pending/*: nothing fails under the pending row amadora_rob:crossings: remove the row
 
-The crossing row was then removed. R07's sign-off slack (setup +17.6 ps at
-SS, hold +7.2 ps at FF) and electrical checks passed; R08's were started
-last and are recorded in the runs table only from the flow.
+The crossing row was then removed. Slack and electrical limits, judged on
+R08 itself:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   figures: period_ns=0.851 setup_slack_ns=0.013422 hold_slack_ns=0.007133
+
+R07 had given +17.6 ps of setup and +7.2 ps of hold; the scan order change
+moved setup at SS by 4 ps.
