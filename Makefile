@@ -108,7 +108,7 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.def flow/views.tcl
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb ;
 
 # PICTURES
-PICTURE_RESOLUTION := 0.5
+PICTURE_RESOLUTION := 0.18
 $(BUILD)/pictures/%.png: $(BUILD)/%.def flow/picture.tcl
 	@mkdir -p $(dir $@) $(LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
