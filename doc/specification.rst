@@ -236,5 +236,14 @@ the others), about 1.0 W/mm2 over this die, and the whole block may reach
 1.3%. Drop scales with the square of the pitch, so at 3 W/mm2 a 50 um pitch
 with pads would read about 2.4%, over the 2% limit. A 35 um pitch halves it
 to about 1.2%, with margin for the share of the chip's own grid. We therefore
-use a 35 um pitch, VDD and VSS offset by half a pitch, and model each pad as
-five source points along the M9 strap under it.
+use a 35 um pitch and model each pad as five source points along the M9
+strap under it. The mesh puts a VDD and a VSS strap 8.75 um apart, so each
+VSS column stands one strap west of a VDD column. Both nets then get 11
+columns, and no die edge lies more than 16 um from a column of either net.
+
+At sign-off the macros draw more than planned (run R08): 3.3 mW for
+each SRAM and 6.8 mW for each trunk FIFO register file, at the workload's
+activity. A register file is 8.4 um wide, so the core's M5 straps at 5.4 um
+cross its M4 supply bars only once or twice a rail, and the drop at the
+register files reached 3.7%. The register files therefore get a macro grid
+of their own, with M5 straps at 1.08 um tied to the M6 straps above.

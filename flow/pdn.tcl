@@ -23,19 +23,29 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
+# MACRO GRIDS
 # The SRAM supply pins are M4 bars across each macro; the core M5 straps run
-# over them and take them down.
+# over them and take them down. The trunk FIFO register files draw twice an
+# SRAM's current through a macro half as wide, which two core straps a rail
+# cannot carry within the drop limit, so they get M5 straps of their own at
+# a fifth of the core pitch.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $dense_macro_masters -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfiles -layer M5 -width $m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset 0.300
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
 # BUMPS
-# Flip-chip pads on a square array per net, VDD and VSS columns offset by half
-# a pitch so that each pad lands on an M9 strap of its own net. Both nets share
-# the rows, so that the rows nearest the north and south edges feed both rails. Each pad is modelled as source
-# points along the strap under it; the sign-off takes them from bumps.csv.
+# Flip-chip pads on a square array per net, each on an M9 strap of its own
+# net. A VSS column stands one mesh strap west of each VDD column, so both
+# nets get a column within 16 um of either die edge. Both nets share the rows,
+# so that the rows nearest the north and south edges feed both rails. Each pad
+# is modelled as source points along the strap under it; the sign-off takes
+# them from bumps.csv.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -55,11 +65,14 @@ foreach net {VDD VSS} {
 set bumps [open $results/bumps.csv w]
 puts $bumps "net,layer,x,y"
 set bump_count {VDD 0 VSS 0}
-foreach net {VDD VSS} shift {0.0 0.5} {
+set first [lindex [dict get $strap_x VDD] 0]
+foreach net {VDD VSS} shift [list 0.0 [expr {-$mesh_pitch / 2.0}]] {
   set xs [dict get $strap_x $net]
-  set first [lindex $xs 0]
-  for {set column 0} {$first + ($column + $shift) * $bump_pitch <= $die_width} {incr column} {
-    set target [expr {$first + ($column + $shift) * $bump_pitch}]
+  for {set column 0} {$first + $shift + $column * $bump_pitch <= $die_width} {incr column} {
+    set target [expr {$first + $shift + $column * $bump_pitch}]
+    if {$target < 0} {
+      continue
+    }
     set x [lindex $xs 0]
     foreach strap $xs {
       if {abs($strap - $target) < abs($x - $target)} {

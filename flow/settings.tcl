@@ -42,6 +42,8 @@ set pin_layers_vertical {M5 M7}
 set rail_width 0.018
 set m5_width 0.120
 set m5_pitch 5.400
+set macro_m5_pitch 1.080               ;# over the register-file macros
+set dense_macro_masters {fakeregfile_64x64}
 set m6_width 0.288
 set m6_pitch 5.400
 set m7_width 0.544
