@@ -113,8 +113,6 @@ proc clock_mux_input {port} {
   }
 }
 
-source $flow_dir/clock_trim.tcl
-
 # CORE AND PORT TREES LEVEL
 # In functional mode clk_core and clk_port come in on pins of their own, and
 # paths between them must see only the residual skew, so the earlier of the

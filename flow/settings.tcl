@@ -73,10 +73,6 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_buffer_sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set trim_clock_ports {clk_core}       ;# register window trim after the tree
-set trim_tolerance 8.0
-set trim_step 4.0                      ;# ps of error for each size step
-set trim_rounds 3
 set clock_max_skew 30
 set macro_clock_early 40               ;# macros are clocked this much ahead of the flops
 set balance_tolerance 8
