@@ -226,8 +226,11 @@ Power
 -----
 
 M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um and an
-M8/M9 mesh of 1.6 um straps at a 17.5 um pitch carry the supply. The block
-is fed from a flip-chip bump array on M9.
+M8/M9 mesh of 1.6 um straps at a 7 um pitch carry the supply. M8 and M9
+have the sheet resistance of M7 on this kit (0.40 ohm a square), and a mesh
+at a 17.5 um pitch left 1.7% of drop in the middle of the die (run R09), so
+the mesh is dense. It carries no signals. The block is fed from a
+flip-chip bump array on M9.
 
 The macros alone draw 77 mW (2 mW for each 256x64 macro and 1 mW for each of
 the others), about 1.0 W/mm2 over this die, and the whole block may reach
@@ -237,13 +240,14 @@ the others), about 1.0 W/mm2 over this die, and the whole block may reach
 with pads would read about 2.4%, over the 2% limit. A 35 um pitch halves it
 to about 1.2%, with margin for the share of the chip's own grid. We therefore
 use a 35 um pitch and model each pad as five source points along the M9
-strap under it. The mesh puts a VDD and a VSS strap 8.75 um apart, so each
-VSS column stands one strap west of a VDD column. Both nets then get 11
-columns, and no die edge lies more than 16 um from a column of either net.
+strap under it. The VSS array is offset from the VDD array by half the pitch
+in y and by one mesh strap (3.5 um) in x, so pads of the two nets stay
+17.9 um apart, and both nets have a column over the trunk FIFO register
+files at the west edge.
 
-At sign-off the macros draw more than planned (run R08): 3.3 mW for
-each SRAM and 6.8 mW for each trunk FIFO register file, at the workload's
-activity. A register file is 8.4 um wide, so the core's M5 straps at 5.4 um
+At sign-off the block draws more than planned (run R08): 298 mW at the
+workload's activity, 3.9 W/mm2, with 3.3 mW for each SRAM and 6.8 mW for
+each trunk FIFO register file. A register file is 8.4 um wide, so the core's M5 straps at 5.4 um
 cross its M4 supply bars only once or twice a rail, and the drop at the
 register files reached 3.7%. The register files therefore get a macro grid
 of their own, with M5 straps at 1.08 um tied to the M6 straps above.

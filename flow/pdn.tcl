@@ -6,8 +6,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6, and the mesh on M7 to M9 that the
-# bumps feed. The M6-M7 and M8-M9 vias get a wider cut pitch than the default
-# arrays, which break the V6 spacing rule and the GDS check on V8.
+# bumps feed. M8 and M9 are as resistive as M7 on this kit, so the mesh is
+# dense; it carries no signals. The M6-M7 and M8-M9 vias get a wider cut
+# pitch than the default arrays, which break the V6 spacing rule and the GDS
+# check on V8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -40,12 +42,13 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # BUMPS
-# Flip-chip pads on a square array per net, each on an M9 strap of its own
-# net. A VSS column stands one mesh strap west of each VDD column, so both
-# nets get a column within 16 um of either die edge. Both nets share the rows,
-# so that the rows nearest the north and south edges feed both rails. Each pad
-# is modelled as source points along the strap under it; the sign-off takes
-# them from bumps.csv.
+# Flip-chip pads on a square array for each net at the bump pitch. The VSS
+# array is offset from the VDD array by half the bump pitch in y and by one
+# mesh strap in x, so that pads of the two nets stay 17.9 um apart and both
+# nets have a column over the trunk FIFO register files at the west edge,
+# which draw the densest current. Each pad is modelled as source points along
+# the M9 strap under it, those off the die left out; the sign-off takes them
+# from bumps.csv.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -66,10 +69,9 @@ set bumps [open $results/bumps.csv w]
 puts $bumps "net,layer,x,y"
 set bump_count {VDD 0 VSS 0}
 set first [lindex [dict get $strap_x VDD] 0]
-foreach net {VDD VSS} shift [list 0.0 [expr {-$mesh_pitch / 2.0}]] {
+foreach net {VDD VSS} x_shift [list 0.0 [expr {-$mesh_pitch / 2.0}]] y_first [list [expr {$bump_pitch / 4.0}] [expr {3.0 * $bump_pitch / 4.0}]] {
   set xs [dict get $strap_x $net]
-  for {set column 0} {$first + $shift + $column * $bump_pitch <= $die_width} {incr column} {
-    set target [expr {$first + $shift + $column * $bump_pitch}]
+  for {set target [expr {$first + $x_shift - $bump_pitch}]} {$target <= $die_width} {set target [expr {$target + $bump_pitch}]} {
     if {$target < 0} {
       continue
     }
@@ -79,11 +81,12 @@ foreach net {VDD VSS} shift [list 0.0 [expr {-$mesh_pitch / 2.0}]] {
         set x $strap
       }
     }
-    for {set row 0} {($row + 0.5) * $bump_pitch <= $die_height} {incr row} {
-      set y [expr {($row + 0.5) * $bump_pitch}]
+    for {set y $y_first} {$y <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       for {set point 0} {$point < $bump_points} {incr point} {
-        set offset [expr {($point - ($bump_points - 1) / 2.0) * $bump_pad / ($bump_points - 1)}]
-        puts $bumps [format "%s,M9,%.3f,%.3f" $net $x [expr {$y + $offset}]]
+        set point_y [expr {$y + ($point - ($bump_points - 1) / 2.0) * $bump_pad / ($bump_points - 1)}]
+        if {$point_y >= 1.0 && $point_y <= $die_height - 1.0} {
+          puts $bumps [format "%s,M9,%.3f,%.3f" $net $x $point_y]
+        }
       }
       dict incr bump_count $net
     }

@@ -49,7 +49,7 @@ set m6_pitch 5.400
 set m7_width 0.544
 set m7_pitch 10.800
 set mesh_width 1.600
-set mesh_pitch 17.500                  ;# one VDD and one VSS strap in each pitch
+set mesh_pitch 7.000                   ;# one VDD and one VSS strap in each pitch
 set bump_pitch 35.0
 set bump_pad 16.0
 set bump_points 5                      ;# source points along the strap under one pad
