@@ -287,8 +287,11 @@ Frames arrive on the four trunk_rx links. Frames of one link keep their
 order. For every frame the block finds the exchange's context: the expected
 count ``E`` of its next frame, stored in a set-associative table of 1,024
 entries (256 sets of four ways). The context is found by an 8-bit index and an
-18-bit tag, both hashes of {S_ID, D_ID, OX_ID}. The exact hashes are not part
-of this interface; a testbench must not depend on which exchanges share a set.
+18-bit tag, both hashes of {S_ID, D_ID, OX_ID}. The hashes and the choice of
+the way that a new exchange takes are given in the microarchitecture notes
+(Context table). They are not part of this interface, and only the bench's
+replacement case, which checks that choice, depends on which exchanges share a
+set.
 
 Output streams
 ~~~~~~~~~~~~~~

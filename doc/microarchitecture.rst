@@ -205,6 +205,23 @@ Output mux and flight tracker:
    * - ``bc_req``, ``bc_slot[9:0]``, ``bc_count[15:0]``
      - tracker to release loop: a cut-through frame with a slot ended
 
+Context table
+-------------
+
+We keep the table in four ``ctx_way_ram`` macros, one a way, addressed by the
+set. A word holds the tag in bits 33 to 16 and ``E`` in bits 15 to 0, and a
+lookup reads the four ways of its set together. The gather forms the set index
+as the XOR of the eight bytes of {S_ID, D_ID, OX_ID}. The reset sweep writes
+the tag 0x3FFFF into every word to mark it invalid, so a key whose tag hash
+gives that value is looked up with 0x3FFFE.
+
+A miss that takes a context uses the first free way of its set at or after
+``victim_pointer``, a 2-bit pointer shared by the whole table, and the pointer
+then moves to the way after the one taken. A way is free when it is invalid
+or, if no way of the set is invalid, when it has no frame held or not yet
+ended at the port output. Hits never move the pointer, even when they write
+``E``.
+
 Latency budgets
 ---------------
 

@@ -1953,10 +1953,65 @@ module amadora_rob_tb;
     check_counters(0);
 
     ring_write(8'h04, 32'd16);
+    replacement_case();
     late_opening_case();
     timeout_race_case();
     drain(3000.0);
     check_counters(0);
+  endtask
+
+  // WAY REPLACEMENT
+  // Keys that differ by one value in both S_ID[23:16] and OX_ID[7:0] share
+  // the set index (the XOR of the eight key bytes) but not the tag. If that
+  // hash changes, E no longer replaces A and the case fails.
+  task automatic replacement_case();
+    bit [63:0] base;
+    bit [63:0] keys [9];
+    fc_frame kept;
+    fc_frame lost_context;
+    mark_counters();
+    base = random_key();
+    for (int k = 0; k < 9; k++)
+      keys[k] = base ^ {8'(k + 1), 48'h0, 8'(k + 1)};
+
+    // The first four openings leave no invalid way in the set, so A to D
+    // (keys 4 to 7) then take its ways in pointer order, whatever it held.
+    for (int k = 0; k < 8; k++) begin
+      exchange_key = keys[k];
+      send_trunk(exchange_frame(0, 64), k % 4);
+      wait_egress_idle(500.0, "replacement openings");
+    end
+
+    // in-order hit on A, which writes E but leaves the pointer
+    exchange_key = keys[4];
+    send_trunk(exchange_frame(1, 64), 1);
+    wait_egress_idle(500.0, "replacement hit");
+
+    // E (key 8) opens in the full set and takes the way at the pointer, A's
+    exchange_key = keys[8];
+    send_trunk(exchange_frame(0, 64), 2);
+    wait_egress_idle(500.0, "replacement opening");
+    model.context_replaced(keys[4]);
+
+    // B kept its context, A misses and waits for its timeout
+    exchange_key = keys[5];
+    kept = exchange_frame(1, 64);
+    send_trunk(kept, 3);
+    wait_egress_idle(1500.0, "replacement kept context");
+    exchange_key = keys[4];
+    lost_context = exchange_frame(2, 64);
+    send_trunk(lost_context, 0);
+    wait_egress_idle(1500.0, "replacement lost context");
+    if (kept.out_stream != 3 || lost_context.out_stream != 4
+        || lost_context.out_start_ns - lost_context.arrive_ns < model.timeout_min_ns)
+      fail($sformatf("replacement: count 1 of B left on stream %0d, count 2 of A on stream %0d after %.1f ns. %s",
+                     kept.out_stream, lost_context.out_stream, lost_context.out_start_ns - lost_context.arrive_ns,
+                     "E must take A's way, as hits leave the pointer, so B cuts through on 3 and A misses and leaves on 4 at its timeout"));
+    read_counters();
+    expect_delta(4, 1, "HELD", "replacement");
+    expect_delta(5, 1, "RELEASED", "replacement");
+    expect_delta(6, 0, "LOST", "replacement");
+    expect_delta(8, 0, "NOWAY", "replacement");
   endtask
 
   // MC3 late opening restarts

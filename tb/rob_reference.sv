@@ -413,6 +413,15 @@ package rob_reference;
       end
     endfunction
 
+    // Another exchange's miss took the context, so the next frame misses.
+    function void context_replaced(bit [63:0] key);
+      exchange_state x;
+      x = state(key);
+      x.valid = 0;
+      x.miss_gap = 0;
+      x.miss_frame = null;
+    endfunction
+
     function bit previous_open(fc_frame f);
       exchange_state x;
       x = state(f.key());
