@@ -39,11 +39,12 @@ SYNTH_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates:
 # each stamp holds a hash of the inputs and of the stamp before it, and is
-# rewritten only when that hash changes.
+# rewritten only when that hash changes. Only contents are hashed, so a build
+# folder keeps its stamps when it is moved.
 # $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
