@@ -21,6 +21,7 @@ equiv: $(EQUIV_NETLIST)
 	  || { tail -5 $(LOGS)/equiv_ref.log; exit 1; }
 	python3 scripts/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net/net.v scan_out
 	cp -r $(realpath $(SYNTH_DIR))/stages $(EQUIV_DIR)/st
+	cp -r $(realpath $(SYNTH_DIR))/hints $(EQUIV_DIR)/hi
 	{ echo "input_paths:"; \
 	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
 	  echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
@@ -37,7 +38,7 @@ equiv: $(EQUIV_NETLIST)
 	  echo "reset_cycles: 8"; \
 	  echo "unset_registers: chosen_after_reset"; \
 	  echo "clock_gates: as_enables"; \
-	  echo "hints: ['st']"; \
+	  echo "hints: ['st', 'hi']"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'equiv.json'"; } > $(EQUIV_DIR)/job.yaml

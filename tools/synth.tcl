@@ -34,6 +34,10 @@ set_layout_estimate -figures [list derate 0.05 leak_price $env(LEAK_PRICE)]
 
 synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
+# The equivalence check finds the registers that clock gating and the keep
+# policy moved only with these hints; without them it ran out of budget.
+write_hints $out_dir/hints
+
 # RESULTS
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
