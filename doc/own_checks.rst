@@ -120,9 +120,8 @@ figure that the floorplan check holds the placed design to.
 Results on the current layout
 -----------------------------
 
-These figures are from the latest final layout, read with its own chain
-list, after the flow had balanced ``clk_port`` against ``clk_core``. The run
-before it gave the same scan result.
+These figures are from run R13, the layout of the last commit, read with its
+own chain list.
 
 .. list-table::
    :header-rows: 1
@@ -131,25 +130,20 @@ before it gave the same scan result.
      - Figures
      - Result
    * - Scan shift
-     - 16 chains of 1,967 to 1,971 flops, lengths and inversion right, no
-       foreign flop, 27,651 flops reordered, ``scan_out`` 0 in all 1,600
-       functional samples
-     - FAIL
+     - 16 chains of 1,969 to 1,973 flops (31,542 in all), lengths and
+       inversion right, no foreign or misplaced flop, ``scan_out`` 0 in all
+       1,600 functional samples
+     - PASS
    * - Clock trees
      - see below
      - FAIL
    * - Cell shares
-     - hold buffers 6.40% (15,656 buffers, 1,271.5 um2 of 19,856.3),
-       SLVT 7.23% (8,324 of 115,108 cells), utilization 58.45%
-     - FAIL
-
-The reordered flops never leave the single-domain piece of the chain that
-the list gives them. The flow writes the list when it stitches the chains
-after placement, and regroups each piece by clock leaf after the tree
-without writing it again. The list must be written again after that step, or
-the tester's bit order is wrong. A list traced through the netlist's
-connections, from each ``scan_in`` to its ``scan_out``, passes the same
-check with every flop in place.
+     - hold buffers 3.18% (8,712 buffers, 613.7 um2 of 19,282.6), SLVT 9.29%
+       (10,146 of 109,167 cells), utilization 61.53%
+     - PASS
+   * - Reset four-state simulation
+     - 14 control outputs known at 3,572 clock edges
+     - PASS
 
 .. list-table::
    :header-rows: 1
@@ -163,55 +157,51 @@ check with every flop in place.
      - Macros early (ps)
    * - clk_core
      - SS / TT / FF
-     - 311.4 / 237.3 / 197.7
-     - 341.7 / 265.6 / 226.3
-     - 77.1 / 60.9 / 53.8
-     - 29.6 / 27.0 / 26.9
-     - -30.3 to 46.8 at SS
+     - 315.5 / 241.2 / 201.3
+     - 338.2 / 261.5 / 220.7
+     - 56.8 / 47.2 / 41.9
+     - 22.8 / 20.3 / 19.4
+     - 8.2 to 34.0 at SS
    * - clk_port
      - SS / TT / FF
-     - 311.1 / 240.2 / 201.8
-     - 316.1 / 244.8 / 206.6
-     - 10.7 / 8.9 / 8.5
-     - 5.7 / 4.6 / 4.8
+     - 314.2 / 243.1 / 204.2
+     - 320.5 / 246.9 / 207.2
+     - 9.0 / 8.9 / 10.2
+     - 6.3 / 5.1 / 7.1
      - none
    * - clk_trunk
      - SS / TT / FF
-     - 284.3 / 221.5 / 187.9
-     - 299.4 / 232.0 / 198.1
-     - 64.0 / 49.0 / 43.1
-     - 15.1 / 10.5 / 10.2
-     - 13.7 to 48.9 at SS
+     - 275.4 / 214.7 / 182.3
+     - 282.1 / 220.8 / 189.0
+     - 46.8 / 36.9 / 32.3
+     - 8.6 / 6.7 / 6.9
+     - 27.7 to 40.1 at SS
    * - clk_ring
      - SS / TT / FF
-     - 164.4 / 126.5 / 106.6
-     - 167.8 / 128.5 / 108.2
-     - 8.8 / 6.1 / 5.0
-     - 5.4 / 4.1 / 3.4
+     - 211.7 / 164.2 / 139.0
+     - 215.5 / 166.2 / 140.6
+     - 8.8 / 6.0 / 5.1
+     - 5.0 / 4.0 / 3.6
      - none
    * - scan_clk
      - SS / TT / FF
-     - 331.8 / 253.4 / 210.6
-     - 362.9 / 281.7 / 238.8
-     - 81.4 / 63.7 / 55.7
-     - 30.5 / 27.0 / 26.5
-     - -31.2 to 50.2 at SS
+     - 335.8 / 257.0 / 213.8
+     - 360.3 / 278.0 / 233.4
+     - 79.4 / 59.4 / 48.9
+     - 24.5 / 21.0 / 19.6
+     - 6.5 to 54.9 at SS
 
 Every insertion is inside 380 ps, and ``clk_port`` is level with
-``clk_core`` (-0.3, 2.9 and 4.1 ps at SS, TT and FF). The misses are these:
+``clk_core`` (-1.2, 1.9 and 2.9 ps at SS, TT and FF). The misses are these:
 
-* ``clk_core`` skew is 77.1 ps at SS and 60.9 ps at TT, ``scan_clk`` skew
-  81.4 and 63.7 ps, and ``clk_trunk`` skew 64.0 ps at SS.
-* 567 of 27,021 ``clk_core`` registers lie more than 15 ps from their mean
-  at SS, up to 29.6 ps late. The latest are the reorder buffer's bank 0 head
-  and tail registers.
-* 26 of the 45 macro pins on ``clk_core`` lie outside 35 to 45 ps at SS, and
-  bank 3 slice 0 is clocked 30.3 ps late. On ``clk_trunk`` 5 of 8 lie
-  outside. The offset is made of cell delays, so it shrinks with the corner
-  (mean 27.0, 18.1 and 12.9 ps at SS, TT and FF on ``clk_core``), and no
-  macro is inside the window at TT.
-* Hold buffers take 6.40% of standard-cell area, over the 6% budget, and
-  utilization is 3.55 points under 62%.
+* ``scan_clk`` skew is 79.4 ps at SS, over the 60 ps limit. In shift mode it
+  reaches all four trees, and its macro pins lie up to 55 ps ahead of its
+  mean.
+* 127 of 27,041 ``clk_core`` registers lie more than 15 ps from their mean
+  at SS, up to 22.8 ps late. Most are the reorder buffer's bank registers.
+* Every macro pin on ``clk_core`` lies outside 35 to 45 ps at SS. The offset
+  is made of cell delays, so it shrinks with the corner (mean 25.3, 17.4 and
+  12.7 ps at SS, TT and FF on ``clk_core``).
 
 How each was seen to fail
 -------------------------
