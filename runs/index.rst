@@ -119,3 +119,63 @@ stands beside this table.
      - 19,307
      - 61.57%
      - 3.49%
+   * - R09
+     - a076e77
+     - final, GDS
+     - 109,748
+     - +32.7 (+19.7 sign-off)
+     - 0
+     - +7.5 (both modes, FF)
+     - 0
+     - 0
+     - 19,293
+     - 62%
+     - 3.52%
+   * - R10
+     - f0a0b9d (reverted)
+     - final, GDS
+     - 109,647
+     - +8.2
+     - 0
+     - +7.3 (both modes, FF)
+     - 0
+     - 0
+     - 19,310
+     - 62%
+     - 3.47%
+   * - R11
+     - 3cbf7f6
+     - final, GDS
+     - 109,736
+     - -7.9 (-18.3 sign-off)
+     - -7.9
+     - +7.2 (both modes, FF)
+     - 0
+     - 0
+     - 19,306
+     - 62%
+     - 3.50%
+   * - R12
+     - ECO trial on R11, not committed
+     - stopped in the ECO
+     - 
+     - -9.6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R13
+     - fa7bf18
+     - final, GDS
+     - 109,167
+     - +42.7
+     - 0
+     - +6.9 (both modes, FF)
+     - 0
+     - 0
+     - 19,283
+     - 62%
+     - 3.18%
