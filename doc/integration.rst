@@ -77,7 +77,8 @@ Power
 * The block is fed from a flip-chip bump array on M9. The bump pitch and the
   feed points are in the specification, section Power.
 * The static IR drop limit of 2% per rail is the block's share; the chip's
-  own drop down to the bumps adds to it.
+  own drop down to the bumps adds to it. The block reads 1.40% on VDD and
+  1.31% on VSS at the workload's 300 mW (run R13).
 
 Hand-off views
 --------------

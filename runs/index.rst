@@ -169,11 +169,11 @@ stands beside this table.
      - 
    * - R13
      - fa7bf18
-     - final, GDS
+     - final, GDS, SIGNOFF PASS
      - 109,167
-     - +42.7
+     - +42.7 (+45.6 sign-off)
      - 0
-     - +6.9 (both modes, FF)
+     - +6.9 (sign-off, both modes, FF)
      - 0
      - 0
      - 19,283
