@@ -81,3 +81,11 @@ min = 1000
 [[goal]]
 figure = "bench_egress_permille"
 min = 1000
+
+# OUTLINE
+# Die 369.792 x 207.360 um, fixed at RTL freeze: 62% utilization at about 1.8:1.
+
+[[goal]]
+figure = "die_area_um2"
+min = 76679
+max = 76681
