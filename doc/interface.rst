@@ -384,15 +384,94 @@ core cycle of the port output.
 Latency
 ~~~~~~~
 
-On an idle path with credits available:
+Latency is bounded for a frame on an idle path with credits available, and
+each direction is measured twice. The pin measure is what the neighbors see.
+It includes the trunk and port cycles of the crossings, so it moves with the
+phase of the asynchronous trunk clock. The core measure counts core cycles
+between two registers of the block and does not depend on that phase.
 
-* Ingress: from the ``clk_port`` edge that samples the sof word at port_rx to
-  the ``clk_trunk`` edge that drives its first beat at trunk_tx, at most
-  8 core cycles plus 5 trunk cycles (10.81 ns).
-* Egress, in-order frame: from the ``clk_trunk`` edge that samples the first
-  beat at trunk_rx to the ``clk_port`` edge that drives its sof word at
-  port_tx, at most 12 core cycles plus 4 trunk cycles plus 2 port cycles
-  (16.82 ns).
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - From
+     - To
+     - Limit
+   * - Ingress, pins
+     - the ``clk_port`` edge that samples the sof word at port_rx
+     - the ``clk_trunk`` edge that drives the first beat at trunk_tx
+     - 8 core cycles plus 5 trunk cycles (10.81 ns)
+   * - Ingress, core
+     - the first core cycle in which the sof word is in the port input
+       register
+     - the core cycle in which the first beat is written into the trunk FIFO
+     - 8 core cycles
+   * - Egress in order, pins
+     - the ``clk_trunk`` edge that samples the first beat at trunk_rx
+     - the ``clk_port`` edge that drives the sof word at port_tx
+     - 12 core cycles plus 4 trunk cycles plus 2 port cycles (16.82 ns)
+   * - Egress in order, core
+     - the core cycle in which the first beat is read from the trunk FIFO
+     - the first core cycle in which the sof word is in the port output
+       register
+     - 12 core cycles
+
+The testbench checks the pin measures on its probe frames, which are single
+frames sent to an idle block in the workload, link-down, ring and
+new-exchange runs. Its netlist runs check only these.
+
+The core measures are checked by probes bound into the RTL hierarchy
+(``tb/latency_probes.sv``). They run with every run of the testbench on the
+RTL (``make check_latency``) and never on a netlist. The sign-off's own runs
+of the testbench leave them out too, because those runs may not reach inside
+the design. A probe counts every frame whose path stays idle from its start
+point to its end point. That takes in all the probe frames of the testbench
+and the single frames of its directed cases.
+
+* Ingress. No word of another port stream enters the port input register, no
+  other beat is written into a trunk FIFO, the set of eligible members is
+  not empty and does not change, and every trunk FIFO has room.
+* Egress. The lookup decides the frame in order onto its own cut-through
+  stream (a decision that ``CUT_THROUGH`` counts), with no retry. No beat is
+  read from another trunk's FIFO, and no other frame is decided, merged,
+  passed by the output mux or held in the port output register. The output
+  mux has a credit for the stream, and ``port_tx_ready`` is high.
+
+A counted frame fails the run as soon as it passes its limit. Each run ends
+with one line a direction, for example ``ingress latency: worst 7 core cycles
+of 17 idle frames, limit 8``. The plusargs ``+ingress_latency_limit=N`` and
+``+egress_latency_limit=N`` set other limits. With each limit one cycle below
+the worst count in the table below, every run that counts a frame failed.
+
+.. list-table:: Worst latency, RTL testbench, commit 8508eec
+   :header-rows: 1
+
+   * - Measure
+     - Worst
+     - Limit
+     - Frames
+   * - Ingress, pins
+     - 10.804 ns (ring run)
+     - 10.81 ns
+     - 45
+   * - Ingress, core
+     - 7 core cycles
+     - 8 core cycles
+     - 45 (17 workload, 4 link-down, 24 ring)
+   * - Egress in order, pins
+     - 13.546 ns (workload run)
+     - 16.82 ns
+     - 13
+   * - Egress in order, core
+     - 12 core cycles
+     - 12 core cycles
+     - 223 (12 workload, 115 reorder, 17 timeout, 1 window-full,
+       78 new-exchange)
+
+Every counted ingress frame took 7 core cycles. Egress frames took 11 or 12,
+depending on the phase of the port clock when the sof word reaches the
+pairing stage, because the port output register loads only on every second
+core edge. The egress limit is therefore met with no cycle to spare.
 
 Resets
 ------
