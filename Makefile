@@ -172,7 +172,18 @@ check_clock_tree:
 check_cell_shares:
 	python3 scripts/cell_shares.py --def $(CHECK_LAYOUT)/6_final.def --platform $(PLATFORM_DIR)
 
-own_checks: xcheck check_scan check_clock_tree check_cell_shares
+own_checks: xcheck check_latency check_scan check_clock_tree check_cell_shares
+
+# HOLD REPORT
+# The hand-off's hold tables, written into doc/ from a layout and its sign-off.
+HOLD_LAYOUT ?= build/$(DESIGN)
+HOLD_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)
+HOLD_WORK ?= $(CHECK_DIR)/hold_report
+
+.PHONY: hold_report
+hold_report:
+	python3 scripts/hold_report.py --layout $(HOLD_LAYOUT) --signoff $(HOLD_SIGNOFF) --platform $(PLATFORM_DIR) \
+	  --work $(HOLD_WORK) --output doc/hold_report.rst
 
 # The whole sign-off, then the project's own checks. Both run to the end, and
 # the target fails if either failed.

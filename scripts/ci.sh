@@ -35,6 +35,7 @@ step layout_checks make layout_checks
 step floorplan make check_floorplan
 step equivalence make equiv
 step reset_xcheck make xcheck
+step latency_count make check_latency
 
 echo
 if [ "$failed" -gt 0 ]; then
