@@ -101,10 +101,16 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 
 # VIEWS
 # Each corner's timing view comes from a session that has only that corner
-# loaded; with several, the fast view takes the slow clock-to-output.
+# loaded; with several, the fast view takes the slow clock-to-output. The
+# constraints lose their port driver, which the view would count into every arc.
 VIEW_CORNERS := ss tt ff
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.def flow/views.tcl
-	$(call run_pnr,flow/views.tcl,$(BUILD)/6_final.odb,$(LOGS)/7_view_$*.log,CORNERS=$* SHIFT_SDC_FILE= VIEW_DIR=$(BUILD)/views)
+%/func_no_driver.sdc: $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.def flow/views.tcl $(BUILD)/views/func_no_driver.sdc
+	$(call run_pnr,flow/views.tcl,$(BUILD)/6_final.odb,$(LOGS)/7_view_$*.log,CORNERS=$* SDC_FILE=$(BUILD)/views/func_no_driver.sdc \
+	  SHIFT_SDC_FILE= SPEF_FILE=$(BUILD)/6_final.spef VIEW_DIR=$(BUILD)/views)
 
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb ;
 
@@ -196,3 +202,72 @@ signoff: flow
 # floorplan and scan targets; equivalence of the last netlist with the RTL.
 ci:
 	bash scripts/ci.sh
+
+# HAND-OFF
+# The views for chip integration, from the final layout as it stands: nothing
+# here depends on the stage stamps, so no stage runs again. HANDOFF_LAYOUT
+# may name another build folder, and HANDOFF_DIR another place to write.
+# Timing views, SPEF and SDC come from the sign-off's extraction, the one the
+# block was signed off on; the flow's own differs from it by up to 12 ps at the
+# ports.
+HANDOFF_LAYOUT ?= $(BUILD)
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/$(DESIGN)/parasitics
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.def .gds .lef .v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(DESIGN)_,$(corner).lib $(corner).spef \
+    func_$(corner).sdc shift_$(corner).sdc))
+handoff_spef = $(HANDOFF_PARASITICS)/$(shell echo $(1) | tr a-z A-Z).spef
+handoff_pnr = $(call run_pnr,$(1),$(HANDOFF_LAYOUT)/6_final.odb,$(HANDOFF_WORK)/$(2).log,$(3))
+
+.PHONY: handoff view_check
+handoff: $(HANDOFF_FILES)
+
+# The sign-off's report names the layout that it ran on by the hash of its
+# DEF, and its parasitics serve that layout alone. The check runs every time;
+# the file changes, and the views with it, only when layout or report do.
+$(HANDOFF_WORK)/parasitics.ok: FORCE
+	@mkdir -p $(dir $@)
+	@report=$(HANDOFF_PARASITICS)/../report.json; hash=$$(sha256sum < $(HANDOFF_LAYOUT)/6_final.def | cut -d ' ' -f 1); \
+	  grep -q "6_final.def\": *\"$$hash\"" $$report || { echo "$(HANDOFF_PARASITICS) is not from $(HANDOFF_LAYOUT)"; exit 1; }; \
+	  { echo $$hash; sha256sum < $$report; } > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The DEF and GDS follow the database, so that their own rules, which lead
+# back to the stage stamps, stay out of the hand-off.
+$(HANDOFF_DIR)/$(DESIGN).def: $(HANDOFF_LAYOUT)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_LAYOUT)/6_final.def $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_LAYOUT)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_LAYOUT)/6_final.gds $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_LAYOUT)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/parasitics.ok
+	cp $(call handoff_spef,$*) $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_LAYOUT)/6_final.odb flow/abstract.tcl
+	$(call handoff_pnr,flow/abstract.tcl,abstract,CORNERS=ss SHIFT_SDC_FILE= LEF_FILE=$@)
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/parasitics.ok flow/views.tcl $(HANDOFF_WORK)/func_no_driver.sdc
+	$(call handoff_pnr,flow/views.tcl,view_$*,CORNERS=$* SDC_FILE=$(HANDOFF_WORK)/func_no_driver.sdc SHIFT_SDC_FILE= \
+	  SPEF_FILE=$(call handoff_spef,$*) VIEW_DIR=$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/$(DESIGN)_func_%.sdc: $(HANDOFF_WORK)/parasitics.ok flow/handoff_sdc.tcl $(SDC_FUNC)
+	$(call handoff_pnr,flow/handoff_sdc.tcl,sdc_func_$*,CORNERS=$* SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE= \
+	  SPEF_FILE=$(call handoff_spef,$*) HANDOFF_SDC=$@)
+
+$(HANDOFF_DIR)/$(DESIGN)_shift_%.sdc: $(HANDOFF_WORK)/parasitics.ok flow/handoff_sdc.tcl $(SDC_SHIFT)
+	$(call handoff_pnr,flow/handoff_sdc.tcl,sdc_shift_$*,CORNERS=$* SDC_FILE=$(SDC_SHIFT) SHIFT_SDC_FILE= \
+	  SPEF_FILE=$(call handoff_spef,$*) HANDOFF_SDC=$@)
+
+# The views as the chip reads them, against the block's own timing on the
+# sign-off's parasitics.
+view_check: $(HANDOFF_WORK)/parasitics.ok
+	python3 scripts/view_check.py --views $(HANDOFF_DIR) --netlist $(HANDOFF_LAYOUT)/6_final.v \
+	  --parasitics $(HANDOFF_PARASITICS) --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/view_check

@@ -20,6 +20,47 @@ Clocks
   ``test_mode`` is 1. Hold ``test_mode`` and ``scan_en`` at 0 in functional
   mode; the functional constraints set them by case analysis.
 
+The block's insertion delay is the mean rising arrival at its registers
+behind the clock pin. We measured it on R13 with ``scripts/clock_tree.py``,
+at nominal delays on the flow's own extraction:
+
+.. list-table:: Insertion delay, mean over the registers (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 315.5
+     - 241.2
+     - 201.3
+   * - ``clk_port``
+     - 314.2
+     - 243.1
+     - 204.2
+   * - ``clk_trunk``
+     - 275.4
+     - 214.7
+     - 182.3
+   * - ``clk_ring``
+     - 211.7
+     - 164.2
+     - 139.0
+   * - ``scan_clk``
+     - 335.8
+     - 257.0
+     - 213.8
+
+Inside the block ``clk_port`` is level with ``clk_core`` (-1.2, 1.9 and
+2.9 ps at SS, TT and FF). An offset between the two at the pins adds to the
+paths between them. At FF the block has 17.7 ps of hold slack from
+``clk_port`` to ``clk_core`` and 28.9 ps from ``clk_core`` to ``clk_port``
+(sign-off on R13), so ``clk_core`` may reach its pin at most 17.7 ps after
+``clk_port``, and ``clk_port`` at most 28.9 ps after ``clk_core``, less the
+chip's own uncertainty. Setup leaves more room (81.9 ps from ``clk_core`` to
+``clk_port`` at SS).
+
 Resets
 ------
 
@@ -31,6 +72,13 @@ its outstanding count when it sees ready fall.
 
 After ``rst_core_n`` is released the block sweeps its context table for 256
 core cycles before ``port_rx_ready`` and ``trunk_rx_ready`` rise.
+
+The chip drives the resets without a timing relation to any clock. In
+functional mode each pin reaches its synchronizer within 800 ps and has no
+hold check. In test mode the synchronizers are bypassed and each pin drives
+its domain's reset directly, so the shift constraints time the resets as
+tester inputs on ``scan_clk``, like the other data pins. Shift does not
+depend on their level: the shift simulation holds them low.
 
 Port budgets
 ------------
@@ -69,24 +117,143 @@ neighbor's edge is taken as its register clock in a balanced chip tree.
 Every input is driven by a BUFx4 and every output sees 5 fF in the
 block's constraints.
 
+The hand-off constraints hold each budget resolved for one corner. The delay
+counts from the clock edge at the block's pin and includes the arrival of
+the register nearest the mean, late for ``-max`` and early for ``-min``, as
+the sign-off's timer takes it. At SS, for example, port inputs are valid
+1,010.5 ps (680 + 330.5) max and 327.2 ps (40 + 287.2) min after the
+``clk_port`` edge at the pin.
+
+The chip must time the block's views under the same 5% derate that the
+hand-off constraints carry (``set_timing_derate -early 0.95 -late 1.05``).
+The views give clock-to-output delays without it and setup and hold values
+with it. Read without the derate, the outputs came out 18 to 28 ps better
+than the block's own timing.
+
 Power
 -----
 
 * Supplies are VDD and VSS. M8 and M9 carry only the power mesh; signals
   stay on M1 to M7.
-* The block is fed from a flip-chip bump array on M9. The bump pitch and the
-  feed points are in the specification, section Power.
+* The block is fed from a flip-chip bump array on M9, 66 VDD and 66 VSS
+  bumps at a 35 um pitch. Each 16 um pad is modelled as five source points
+  along the M9 strap under it. The VSS array sits half a pitch off the VDD
+  array in y and one strap (3.5 um) off in x. The specification, section
+  Power, derives the pitch.
+* The source points, in die coordinates, are in ``signoff/power_sources.toml``,
+  which ``scripts/power_sources.py`` writes from the flow's bump list. The
+  chip's bumps must land on them, because the drop below was found with
+  them.
 * The static IR drop limit of 2% per rail is the block's share; the chip's
   own drop down to the bumps adds to it. The block reads 1.40% on VDD and
-  1.31% on VSS at the workload's 300 mW (run R13).
+  1.31% on VSS at the workload's 300 mW (run R13). Most of that power is the
+  SRAMs', from their typical-only views, so both figures are estimates.
+
+Scan
+----
+
+Sixteen chains run through every scan flop of the four functional domains,
+each in the order ``clk_trunk``, ``clk_core``, ``clk_ring``, ``clk_core``,
+``clk_port``. Chain *n* starts at ``scan_in[n]`` and ends at ``scan_out[n]``
+through an AND with ``scan_en``. A lockup latch (a DLL cell, open while its
+clock is low) on the launching clock sits at each of the four changes of
+domain in a chain, 64 in all. The kit's scan flops drive only QN, so a chain
+of odd length inverts. The lengths below are those of R13
+(``scan_chains.txt`` in the build folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - ``scan_out`` inverted
+   * - 0
+     - 1,969
+     - yes
+   * - 10
+     - 1,970
+     - no
+   * - 2, 4, 5, 6, 8, 12, 14
+     - 1,971
+     - yes
+   * - 1, 3, 9, 11, 13
+     - 1,972
+     - no
+   * - 7, 15
+     - 1,973
+     - yes
+
+.. list-table:: Test pins by mode
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``clk_port``, ``clk_trunk``, ``clk_ring``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on every tree
+
+Shift runs at 100 MHz. Every data pin is then a tester pin on ``scan_clk``
+with the budget of the table above. On R13 the sign-off reads 6,636 ps of
+setup slack at SS and 16.0 ps of hold slack at FF from ``scan_in``, 6,594 ps
+and 112 ps to ``scan_out``, and 4,528 ps and 6.9 ps inside. Capture, with
+``test_mode`` at 1 and ``scan_en`` at 0, has no constraints of its own and
+was not timed.
 
 Hand-off views
 --------------
 
-``make views`` and ``make gds`` write, under ``build/amadora_rob``:
+``make handoff`` writes every view from the final layout into
+``build/amadora_rob/handoff``. It reads the layout as it stands and runs no
+stage of the flow. ``HANDOFF_LAYOUT`` names another build folder and
+``HANDOFF_DIR`` another place to write.
 
-* the routed database and its DEF, and the GDS;
-* the final netlist and the extracted SPEF;
-* an abstract LEF and one Liberty view per corner (SS, TT, FF), each written
-  in a session with only that corner loaded;
-* the constraints, ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written from
+   * - Layout
+     - ``amadora_rob.def``, ``amadora_rob.gds``
+     - copies of ``6_final.def`` and ``6_final.gds`` (``make gds``)
+   * - Abstract
+     - ``amadora_rob.lef``
+     - the final database, with every used layer blocked over the die
+   * - Netlist
+     - ``amadora_rob.v``
+     - a copy of ``6_final.v``
+   * - Parasitics
+     - ``amadora_rob_ss.spef``, ``_tt``, ``_ff``
+     - the sign-off's extraction of the final layout
+   * - Timing
+     - ``amadora_rob_ss.lib``, ``_tt``, ``_ff``
+     - functional mode, one corner a session, without the port driver
+   * - Constraints
+     - ``amadora_rob_func_ss.sdc`` to ``amadora_rob_shift_ff.sdc``
+     - each mode and corner, budgets resolved as in Port budgets
+
+The timing views and the constraints are written on the sign-off's
+parasitics, on which the block was signed off. The flow's own extraction
+differs from it by up to 12 ps at the ports. ``make handoff`` therefore needs
+the layout's sign-off run (``make signoff``) and takes its parasitics only
+when the sign-off report names the layout's DEF. ``make views`` still writes
+the flow's own timing views into ``build/amadora_rob/views``, but these do
+not go to the chip.
+
+The constraints stand alone. They read in a fresh timer session with
+nothing sourced, and hold no reference to the block's internal pins.
+
+``make view_check`` reads the LEF and the timing views as one cell under a
+top that wires its ports straight through, applies the hand-off budgets, and
+compares port slack and each clock's minimum period with the block's own
+flat timing on the sign-off's parasitics, at SS and FF. It fails on a
+difference over 5 ps or a missing figure. On R13 the largest difference is
+3.7 ps (run record *Hand-off views and their check*). Figures of paths
+through the SRAMs rest on their typical-only views and are estimates.
