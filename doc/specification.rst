@@ -151,16 +151,431 @@ Window depth
 ------------
 
 WINDOW_DEPTH sets how many frames can wait out of order before the timeout.
-It does not change throughput. It is the main area lever, at about 325 cells
-an entry, and the accepted range is 48 to 160. It is chosen from the first
-full synthesis so that the placed design, counting the clock tree, repair and
-hold buffers still to come, lands nearest the planned 76,000 cells.
+It does not change throughput. It is the main area lever, and the accepted
+range is 48 to 160. Each entry costs about 226 synthesized cells, measured by
+synthesizing the block at depths 48, 96 and 128 (runs record R01), where the
+first estimate assumed 325.
 
 The first full synthesis placed WINDOW_DEPTH at 48, the smallest accepted
-depth, because even there the block lands above the planned 76,000 cells
-(see the runs record R01). The trade is a shorter reorder window: 48 frames
-can wait out of order before a trunk stops, and a full window stops only
-the trunk whose next frame needs an entry.
+depth, because even there the block lands above the 76,000 placed cells of
+the first estimate (see the runs record R01). The trade is a shorter reorder
+window: 48 frames can wait out of order before a trunk stops, and a full
+window stops only the trunk whose next frame needs an entry.
+
+Size
+----
+
+The requirements estimated about 76,000 placed cells, and the first plan gave
+the units outside the window about 12,500 registers. At WINDOW_DEPTH 48 the
+synthesized netlist holds 89,263 standard cells, 31,550 of them registers,
+and 45 macros, and the layout places 109,167 cells. These measured figures
+are the plan. The units outside the window hold 28,844 registers, most of
+them 256-bit words that the function needs and the first estimate left out.
+The design is neither padded nor cut toward the estimate.
+
+The figures below come from the synthesized netlist and the final layout of
+run R13, built from commit fa7bf18. Synthesis of commit 7ba7c6c gives the
+same netlist, byte for byte. They are produced by:
+
+.. code-block:: text
+
+   python3 scripts/size_table.py --netlist build/amadora_rob/1_synth.v \
+       --def build/amadora_rob/6_final.def --findings
+
+The netlist is flat. Registers and macros keep their RTL path in their
+instance names (``u_egress.u_window.seq[3][2]``), but logic cells are
+anonymous. The script counts each logic cell with the unit that most of its
+loads belong to, which is the unit of the registers, macros or clock gates
+that it feeds. A read multiplexer is therefore counted with the unit that
+registers the word it reads. The ingress buffer's read multiplexer (about
+2,300 cells) falls in the steer row, the gathers' word selection in the merge
+row, the bank read multiplexer in the buffer reader row, and the count
+compare of the 48 window entries (about 2,000 cells) in the release loop,
+which registers the matches. The script's ``--cone`` option counts the logic
+in front of a register group by unit.
+
+.. list-table:: Synthesized cells by unit, WINDOW_DEPTH 48 (R13 netlist)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Registers
+   * - port receive
+     - ``u_ingress.u_port_rx``
+     - 1,739
+     - 1,095
+   * - ingress buffer
+     - ``u_ingress.u_buffer``
+     - 5,371
+     - 4,336
+   * - parser and hash
+     - ``u_ingress.u_parser``
+     - 469
+     - 80
+   * - steer and transit register
+     - ``u_ingress.u_steer``
+     - 3,437
+     - 406
+   * - trunk stagings (4)
+     - ``u_ingress.g_staging``
+     - 3,088
+     - 2,244
+   * - trunk FIFOs (8), without the macros
+     - ``g_trunk.u_member.u_tx_fifo``, ``u_rx_fifo``
+     - 16,262
+     - 3,804
+   * - trunk transmit links (4)
+     - ``g_trunk.u_member.u_tx_link``
+     - 2,382
+     - 908
+   * - trunk receive links (4)
+     - ``g_trunk.u_member.u_rx_link``
+     - 749
+     - 384
+   * - link-up synchronizers
+     - ``g_link_sync``
+     - 16
+     - 8
+   * - gathers (4)
+     - ``u_egress.g_gather``
+     - 5,113
+     - 3,704
+   * - merge
+     - ``u_egress.u_merge``
+     - 1,966
+     - 278
+   * - context lookup and table, without the macros
+     - ``u_egress.u_lookup``, ``u_context``
+     - 6,915
+     - 1,006
+   * - flight tracker
+     - ``u_egress.u_tracker``
+     - 2,462
+     - 1,015
+   * - reorder window, 48 entries
+     - ``u_egress.u_window``
+     - 4,589
+     - 2,706
+   * - release loop
+     - ``u_egress.u_release``
+     - 6,142
+     - 997
+   * - timeout scan
+     - ``u_egress.u_timeout``
+     - 1,419
+     - 208
+   * - bank write queues and read mux, without the macros
+     - ``u_egress.u_rob.u_store``
+     - 11,149
+     - 4,244
+   * - buffer writer
+     - ``u_egress.u_rob.u_writer``
+     - 529
+     - 295
+   * - buffer reader
+     - ``u_egress.u_rob.u_reader``
+     - 2,343
+     - 1,147
+   * - page allocator
+     - ``u_egress.u_rob.u_alloc``
+     - 2,130
+     - 377
+   * - page-link queue, without the macro
+     - ``u_egress.u_rob``
+     - 174
+     - 73
+   * - output mux
+     - ``u_egress.u_mux``
+     - 1,287
+     - 306
+   * - port transmit
+     - ``u_egress.u_port_tx``
+     - 3,027
+     - 903
+   * - cut-off event count
+     - ``u_egress``
+     - 52
+     - 6
+   * - ring node
+     - ``u_ring``
+     - 465
+     - 189
+   * - registers and counters
+     - ``u_registers``
+     - 3,262
+     - 823
+   * - reset synchronizers
+     - ``u_core_reset`` and the other three
+     - 12
+     - 8
+   * - clock gates
+     - ``clockgate$*``
+     - 2,696
+     - 0
+   * - test clock muxes
+     - added by the layout
+     - 0
+     - 0
+   * - tie cells
+     - top level
+     - 2
+     - 0
+   * - scan-out buffers
+     - top level
+     - 16
+     - 0
+   * - total standard cells
+     -
+     - 89,263
+     - 31,550
+   * - SRAM macros
+     -
+     - 45
+     -
+
+The clock gates have a row of their own. They gate 20,794 registers, most of
+them in the word buffers. Of the other registers, 6,136 hold their value
+through a multiplexer and 4,620 load every cycle. Synthesis reads the
+clock-mux wrapper as a wire, so the four test clock muxes and their select
+inverter come in with the layout. The scan-out buffers drive ``scan_out`` low
+until the layout replaces them with the scan-out gates.
+
+The window row alone comes to 96 cells an entry. The count compare, the
+release queue and the timeout scan's read of the entries also grow with the
+depth, and R01 measured 226 cells for each entry added.
+
+The large register groups below hold 23,040 of the 28,844 registers outside
+the window. The last row gives the window's own fields.
+
+.. list-table:: Register groups of 256 bits or more (R13 netlist)
+   :header-rows: 1
+
+   * - Registers
+     - Unit
+     - Group
+     - Contents, and why the function needs them
+   * - 4,096
+     - ingress buffer
+     - ``entry_word``
+     - Four 256-bit words for each of the four port streams. Each stream has
+       four ``port_rx`` credits, and a stream whose member is busy waits here
+       without holding up the others.
+   * - 4,096
+     - bank write queues
+     - ``g_bank.head_data``, ``tail_data``
+     - Two words for each of the eight banks. Reads have priority, so a write
+       that meets a read on its bank waits. The second entry takes the word
+       that the merge granted before it saw the queue fill.
+   * - 3,072
+     - trunk FIFOs
+     - ``side_store``
+     - The six sideband bits (sof, eof, error, byte count) of the 64 entries
+       of each of the eight FIFOs, since the register-file macro is 64 bits
+       wide and holds the beat. Synthesis puts no clock gate on a row of six
+       bits, so every one of these flops holds through its own multiplexer,
+       and with the 64-entry read multiplexers the FIFOs come to 16,262
+       cells.
+   * - 3,072
+     - gathers
+     - ``word_data``
+     - Three words for each trunk. One is packed from 64-bit beats while up
+       to two complete words wait for the frame's decision and for the merge.
+   * - 2,048
+     - trunk stagings
+     - ``slot_word``
+     - Two words for each trunk. One leaves as four beats while the next
+       comes through the transit register, which takes four cycles to refill
+       a slot.
+   * - 1,024
+     - buffer reader
+     - ``queue_word``
+     - Four words of stream 4, which cover the three-cycle read of the
+       reorder buffer without a bubble.
+   * - 1,024
+     - port receive
+     - ``rx_data``, ``lane_word``
+     - The 512-bit port input register on ``clk_port``, and both lanes taken
+       into the core, which writes them into the buffer in two core cycles.
+   * - 768
+     - port transmit
+     - ``port_tx_data``, ``hold_word``
+     - The 512-bit port output register, and the word of the first half of a
+       port cycle, which waits for its pair.
+   * - 768
+     - trunk transmit links
+     - ``skid_data``, ``trunk_tx_data``
+     - A two-beat skid buffer for each trunk, which covers the FIFO read in
+       flight because the ready pin stops a send without a register, and the
+       64-bit output registers.
+   * - 768
+     - steer, merge, output mux
+     - ``transit_word``, ``eg_word``, ``ow_word``
+     - One-word pipeline stages, which are the transit register across the
+       die and the outputs of the merge and the output mux.
+   * - 704
+     - flight tracker
+     - ``g_cut.slot``, ``tag``, ``next``
+     - Slot, tag and next count of up to four frames in flight on each
+       cut-through stream. A way is not replaced while its frame is in
+       flight, and the frame's end broadcasts the next count.
+   * - 704
+     - registers and counters
+     - ``g_counter``
+     - Eleven 32-bit event counters and their 32-bit snapshots, so that a
+       ring read sees one consistent set.
+   * - 384
+     - release loop
+     - ``rq_entry``
+     - The release queue in stream 4 order, one entry number for each window
+       entry.
+   * - 256
+     - trunk receive links
+     - ``beat_data``
+     - The 64-bit trunk input registers.
+   * - 256
+     - page allocator
+     - ``g_half.bitmap``
+     - One bit for each page of the reorder buffer, set while it is free.
+   * - 2,706
+     - reorder window
+     - all fields
+     - 56 registers an entry: SEQ_CNT (16), slot (10), head page (8), length
+       in words (7), bytes of the last word (5), age (4) and six flags.
+
+The layout keeps every synthesized register and swaps it in place for a scan
+flop, so scan insertion adds no cell. It removes 1,432 synthesized cells,
+which are all 123 buffers (the drive buffers of synthesis and the scan-out
+buffers), the two tie cells, and 1,307 logic cells and inverters that the
+repair steps rebuild or drop. It adds 21,336 cells. Fill and decap cells
+(151,336), taps (6,248) and the macros are not counted as placed cells. The
+classes agree with the layout flow's own report of the final cells, whose
+sequential cells are the registers and lockup latches here, and whose
+buffers, clock buffers and repair buffers are the buffers here.
+
+.. list-table:: From synthesized to placed cells (R13)
+   :header-rows: 1
+
+   * - Class
+     - Synthesized
+     - Removed
+     - Added
+     - Placed
+   * - registers
+     - 31,550
+     - 0
+     - 0
+     - 31,550
+   * - lockup latches
+     - 0
+     - 0
+     - 64
+     - 64
+   * - clock gates
+     - 2,696
+     - 0
+     - 0
+     - 2,696
+   * - logic
+     - 35,698
+     - 729
+     - 936
+     - 35,905
+   * - inverters
+     - 19,194
+     - 578
+     - 4,011
+     - 22,627
+   * - buffers
+     - 123
+     - 123
+     - 15,770
+     - 15,770
+   * - tie cells
+     - 2
+     - 2
+     - 555
+     - 555
+   * - total
+     - 89,263
+     - 1,432
+     - 21,336
+     - 109,167
+
+.. list-table:: Cells added by the layout (R13)
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - hold buffers
+     - 8,712
+   * - timing repair buffers and inverters
+     - 7,452
+   * - port buffers
+     - 1,706
+   * - clock tree buffers, with the macro clock and delay buffers
+     - 1,449
+   * - logic rebuilt by the timing repair
+     - 1,089
+   * - tie cells, one for each tied pin
+     - 555
+   * - slew and load repair buffers
+     - 288
+   * - scan lockup latches
+     - 64
+   * - scan-out gates
+     - 16
+   * - test clock muxes and their select inverter
+     - 5
+   * - total
+     - 21,336
+
+The layout adds 22.3% to the synthesized count, and hold buffers are the
+largest share. Of the tie cells, 512 tie the write masks of the FIFO macros
+and 24 the unused data bits of the page-link table.
+
+A few registers serve no function. Synthesis keeps every register under its
+RTL name, for the scan swap and the equivalence check, so it removes none of
+them. The RTL is frozen, so they stay, and together they are 0.4% of the
+placed cells:
+
+.. list-table:: Registers without a function (R13 netlist)
+   :header-rows: 1
+
+   * - Kind
+     - Registers
+     - Where
+   * - constant
+     - 10
+     - Bit 7 of ``out_page`` in both halves of the page allocator, because
+       each half hands out pages of its own half. ``prefix_q[0][5:4]``,
+       ``prefix_q[1][5]`` and their copies in ``bound`` in the parser,
+       because a sum of one or two 4-bit weights never reaches those bits.
+       ``free_last[7:6]`` in the window, because the downward search gives 0
+       when it finds nothing.
+   * - copy of another register
+     - 47
+     - The core-ready synchronizer in each of the four trunk receive links
+       (6). The out-of-reset flag of the buffer reader, port transmit and
+       registers (2). ``cur_page`` and ``link_page`` (8), ``rd_row`` and
+       ``free_page`` (8), ``tag1_valid`` and ``rd_valid`` (1) in the buffer
+       reader. ``wr_head_page`` and ``link_next`` (8), ``return_valid`` and
+       ``done_valid[0]`` (1) in the buffer writer. ``l3_seq_miss[7:0]`` and
+       ``l3_seq_next[7:0]`` in the lookup, because a count less 255 and the
+       same count plus 1 agree modulo 256 (8), and ``d_cut_slot`` and
+       ``d_cut_through`` (1). ``out_stream`` and ``ow_stream`` in the output
+       mux (3).
+       ``free_first_valid`` and ``free_last_valid`` in the window (1).
+   * - bits 7 and 6 of window entry numbers
+     - 146
+     - Entry numbers are 8 bits wide in every unit, for the largest accepted
+       depth of 160. At depth 48 both bits are 0 in every entry number that
+       is used. The gathers, lookup, merge, release queue, buffer writer,
+       timeout scan and free search carry them, and 57 of these registers
+       are also found as copies of the other bit.
+   * - total
+     - 203
+     - with 208 cells that feed only them, 411 cells in all
 
 Floorplan
 ---------
@@ -207,6 +622,18 @@ their test enable, so every flop shifts. ``scan_out`` is an AND of the chain
 tail with ``scan_en``, so it is constant in functional mode. The asynchronous
 reset synchronizers stay out of the chains.
 
+Each chain visits the trunk, core, ring, core and port domains in that
+order, each domain's flops cut into one piece for each chain and visit in a
+serpentine over horizontal bands. The scan pins are placed with the other
+north pins before the chains exist, so a chain can start far from its pin:
+559.9 um for ``scan_in[0]`` in R13. In shift mode that costs nothing at
+100 MHz. Chains that run from north to south, with each scan pin moved over
+its chain's end once the chains are stitched, bring the longest route to
+about 202 um (runs R14 to R16), but the change moves the placement, and the
+clock trees of those runs came out with more skew. It stays open with the
+floorplan check's limit of 262.2 um, the core's height plus the wider of
+the two pin bands.
+
 Clock trees and hold
 --------------------
 
@@ -217,10 +644,64 @@ Clock trees and hold
 * clk_core and clk_port are built to the same insertion delay, so paths
   between them see only the residual skew.
 * Macro clock pins are taken off the tree before it is built and hung back
-  about 40 ps ahead of the flops, for hold into the 50 ps macro windows.
+  ahead of the registers, for hold into the macro windows. The offset and
+  the register window are derived below.
 * Hold is repaired at the fast corner with a small margin, and each repair is
   checked against the slow corner in the same step. Hold buffers are held to
   6% of standard-cell area and SLVT to 28% of cells.
+
+Clock skew budget
+-----------------
+
+The specification's 60 ps of skew counts every sink of a domain: flops,
+lockup latches and macro clock pins, at SS, TT and FF. For ``scan_clk`` it
+counts all four trees behind their clock muxes. Clock-gate pins sit a branch
+above their registers and are not sinks of the budget. We split the budget
+around the mean register arrival of each domain (for ``scan_clk``, the mean
+over all four trees):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Window
+   * - Register arrival
+     - within 25 ps of the mean, either way
+   * - Macro clock pin
+     - 10 to 30 ps ahead of the mean
+
+The upper ends come from the skew limit. With macros early, the spread of a
+domain is the latest register's lateness plus the earliest macro's lead,
+so 25 + 30 = 55 ps, and two registers at the window's ends give 50 ps. The
+5 ps left over covers the difference between the layout's own extraction,
+on which the project's clock check runs, and the sign-off's.
+
+The lower end of the macro window comes from the macro inputs' hold windows
+and the hold-buffer budget. Every macro input needs its data held 50 ps
+after the clock edge at every corner, and the hold uncertainty adds 10 ps.
+A macro input driven straight from a flop gets the flop's clock-to-output,
+27 ps at FF for ``SDFHx1`` in LVT, or 25.5 ps with the 5% early derate. An
+input whose flop is clocked at the register mean and whose macro is M ps
+early therefore needs 60 - 25.5 - M ps more, which the hold repair builds
+from delay cells of 0.058 to 0.102 um2. At M = 10 ps that is 24.5 ps, about
+one ``HB2xp67`` (0.073 um2) an input. The 45 macros have 3,722 inputs, so
+even if every input were driven straight from a flop the macros would take
+272 um2. The budget is 1,157 um2 (6% of R13's 19,283 um2 of standard
+cells), and R13's hold buffers on all other paths took 435 um2, which
+leaves 450 um2 to spare at M = 10 ps. At M = 0 the same inputs would take
+about two cells each, 543 um2, and leave 179 um2, too little for the
+growth of the other classes between runs. So 10 ps is the least lead that
+keeps the macros' hold repair within the budget with margin. In R13, with
+the pins 8 to 34 ps early, the macro inputs took 2,399 hold buffers
+(179 um2, R13's hold report).
+
+The hang buffers are placed and sized on the placement estimate, which
+reads their long wires (up to 90 um from the tree leaf to the macro's pin
+edge) 15 to 20 ps slower than the routed layout gives. The flow therefore
+aims them 40 ps ahead of the mean, and the routed pins land near the
+window's centre (R13: 8 to 34 ps on ``clk_core``, mean 25 ps). Aiming at
+20 ps put them up to 44 ps late on the estimate and 6 ps late routed
+(runs R14 and R15).
 
 Power
 -----
