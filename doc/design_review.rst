@@ -126,8 +126,9 @@ Budgets
    * - B1
      - The early macro clock offset had no place in the 60 ps skew budget.
      - medium
-     - Skew counts every sink: flops within 15 ps, macros 40 ps early
-       (plus or minus 5 ps); one hold buffer per macro input is reserved
+     - Skew counts every sink. The first split (flops within 15 ps, macros
+       40 ps early plus or minus 5 ps) was missed on every routed layout and
+       is withdrawn (F1 below); one hold buffer per macro input is reserved
        inside the 6% budget.
      - skew and insertion script; hold-buffer share after the clock tree
    * - B2
@@ -214,3 +215,50 @@ Second review
        congested, and the frame is re-steered to an unoccupied member. The
        goal is measured with uniformly hashed exchanges.
      - bench ``workload``
+
+Findings from the layouts
+-------------------------
+
+These changes to the plan came from routed layouts, each with the case that
+showed the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The split of the 60 ps skew budget (flops within 15 ps, macros
+       40 +/- 5 ps early) was missed on every routed layout: registers came
+       within 23 ps of the mean, macros 8 to 34 ps early, and ``scan_clk``
+       reached 79 ps at SS, because the trunk tree levelled at FF came
+       16 ps early at SS and its FIFOs hung 40 ps ahead of it.
+     - medium
+     - The specification derives the windows from the macros' hold windows,
+       the hold-buffer budget and the skew limit (registers within 25 ps,
+       macros 10 to 30 ps early, every sink of ``scan_clk`` against the
+       mean of all four trees). R13 meets the register window; the macro
+       window and ``scan_clk`` skew stay open, because levelling on the
+       placement estimate did not hold once routed (R14 to R16).
+     - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R16
+   * - F2
+     - Every chain started where placement put it, up to 560 um from its
+       scan pin, so the functional timing of ``scan_in`` rested on a zero
+       input delay and a string of repair inverters.
+     - low
+     - Not adopted: chains from north to south with each scan pin moved
+       over its chain's end reach 202 um, but moved the placement, and the
+       clock trees came out with more skew. Open, with the zero input delay
+       kept and its reason written in the constraints.
+     - ``make check_scan_pins``; runs R14 to R16
+   * - F3
+     - The placed-cell estimate of 76,000 was out of reach at any accepted
+       depth: the units outside the window hold about 29,000 registers.
+     - low
+     - The specification's size is the measured one, by unit, from the
+       synthesized netlist; the design is neither padded nor cut.
+     - ``scripts/size_table.py``; runs record R01

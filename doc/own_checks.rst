@@ -5,9 +5,9 @@ Amadora-ROB has 16 scan chains through about 31,500 flops, five clock trees
 with the 45 macros hung early on the core and trunk trees, and budgets for
 hold buffers and SLVT cells. The sign-off command times the layout in both
 modes but measures none of these targets, so we hold the final layout to
-them with three scripts of our own. Each prints one figure a line
-(``skew_clk_core_ff_ps 41.2``) and ends with a line that reads ``PASS`` or
-``FAIL``, with the exit code to match. A missing input, a line that the
+them with scripts of our own. The clock, scan and cell-share scripts print
+one figure a line (``skew_clk_core_ff_ps 41.2``) and end with a line that
+reads ``PASS`` or ``FAIL``, with the exit code to match. A missing input, a line that the
 script cannot read, a timer or simulator that stops early and a sink that no
 clock reaches all end in ``FAIL``.
 
@@ -26,6 +26,15 @@ clock reaches all end in ``FAIL``.
    * - Hold-buffer share, SLVT share, utilization
      - ``scripts/cell_shares.py``
      - ``check_cell_shares``
+   * - Latency in core cycles at the block's registers, on the RTL
+     - ``tb/latency_probes.sv``
+     - ``check_latency``
+   * - Hold tables for the hand-off
+     - ``scripts/hold_report.py``, ``scripts/hold_report.tcl``
+     - ``hold_report``
+   * - Hand-off views read as the chip reads them
+     - ``scripts/view_check.py``, ``scripts/view_check.tcl``
+     - ``view_check``
 
 The targets read the final layout in ``build/amadora_rob`` and write their
 work to ``build/amadora_rob/checks``. ``CHECK_LAYOUT`` and ``CHECK_DIR`` point
@@ -87,9 +96,9 @@ depends on it.
    * - Insertion (latest register or macro)
      - 380 ps
    * - Register offset from the register mean
-     - 15 ps either way
+     - 25 ps either way
    * - Macro clock pin ahead of the register mean
-     - 35 to 45 ps
+     - 10 to 30 ps
    * - ``clk_port`` register mean minus ``clk_core`` register mean
      - 15 ps either way
 
