@@ -146,7 +146,7 @@ SIGNOFF_CONFIG := signoff/amadora_rob.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model xcheck equiv bench mutants early check_floorplan layout_checks ci signoff check_clock_tree check_cell_shares own_checks
+.PHONY: model xcheck equiv bench mutants early check_floorplan check_scan_pins layout_checks ci signoff check_clock_tree check_cell_shares own_checks
 model:
 	$(MAKE) -C model
 
@@ -161,6 +161,9 @@ early: $(BUILD)/3_place.def
 
 check_floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --routed-def $(BUILD)/6_final.def
+
+check_scan_pins: $(BUILD)/6_final.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --scan-pins
 
 # Slack, slew, routing and placement of the flow's final layout, judged by the
 # sign-off with its pending list.
@@ -178,7 +181,7 @@ check_clock_tree:
 check_cell_shares:
 	python3 scripts/cell_shares.py --def $(CHECK_LAYOUT)/6_final.def --platform $(PLATFORM_DIR)
 
-own_checks: xcheck check_latency check_scan check_clock_tree check_cell_shares
+own_checks: xcheck check_latency check_scan check_scan_pins check_clock_tree check_cell_shares
 
 # HOLD REPORT
 # The hand-off's hold tables, written into doc/ from a layout and its sign-off.
@@ -199,7 +202,8 @@ signoff: flow
 
 # Every landing: sources, bench, mutants and coverage; the flow at full size to
 # the routed and final database; early constraints on the placed layout; the
-# floorplan and scan targets; equivalence of the last netlist with the RTL.
+# floorplan and scan targets; equivalence of the last netlist with the RTL; the
+# four-state reset run and the latency count on the RTL.
 ci:
 	bash scripts/ci.sh
 

@@ -84,12 +84,14 @@ def read_def(path):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, quiet=False):
         self.failures = 0
         self.passes = 0
+        self.quiet = quiet
 
     def check(self, name, ok, detail):
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
+        if not self.quiet:
+            print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
         if ok:
             self.passes += 1
         else:
@@ -103,6 +105,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
+    parser.add_argument("--scan-pins", action="store_true",
+                        help="judge only how far each chain end lies from its scan pin")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -110,7 +114,7 @@ def main():
     lefs += [os.path.join(args.platform, "lef", master + ".lef") for master in MACRO_MASTERS]
     library = read_lef_macros(lefs)
     layout = read_def(args.def_file)
-    checker = Checker()
+    checker = Checker(quiet=args.scan_pins)
     components = layout["components"]
 
     # UTILIZATION
@@ -305,6 +309,7 @@ def main():
     problems = []
     scan_flops = sum(1 for entry in components.values() if entry[0].startswith("SDF"))
     stitched = 0
+    reach = []
     for chain in range(scan_chains):
         net = net_of.get(("PIN", "scan_in[%d]" % chain))
         if net is None:
@@ -315,6 +320,7 @@ def main():
         previous_root = None
         previous_latch = False
         last = None
+        first = None
         for unused in range(scan_flops + 64):
             loads = scan_loads(net)
             if len(loads) != 1:
@@ -341,15 +347,36 @@ def main():
             previous_latch = False
             length += 1
             last = inst
+            first = first or inst
             net = net_of.get((inst, "QN"))
         lengths.append(length)
         stitched += length
+        for port, end in (("scan_in[%d]" % chain, first), ("scan_out[%d]" % chain, last)):
+            if end is None or port not in layout["pins"]:
+                problems.append("chain %d: %s or its end flop not placed" % (chain, port))
+                continue
+            pin_x, pin_y = layout["pins"][port][:2]
+            flop_x, flop_y = components[end][1:3]
+            reach.append((abs(pin_x - flop_x) + abs(pin_y - flop_y), port, end))
     checker.check("scan chains", not problems and len(lengths) == scan_chains,
                   "%d chains" % scan_chains if not problems else "; ".join(problems[:3]))
     checker.check("scan coverage", stitched == scan_flops, "%d of %d scan flops stitched" % (stitched, scan_flops))
     spread = max(lengths) - min(lengths) if lengths else 0
     checker.check("scan balance", spread <= max(8, 0.01 * max(lengths or [0])),
                   "lengths %d to %d" % (min(lengths or [0]), max(lengths or [0])))
+
+    # The scan pins stand on the north edge over the bands where the chains
+    # start and end, so no chain end lies further than the core's height and
+    # the wider of those two bands.
+    core_width = float(settings["core_width"])
+    band = max(float(settings["west_band_end"]), 1.0 - float(settings["rob_end"])) * core_width
+    reach_max = float(settings["core_height"]) + band
+    if args.scan_pins:
+        farthest = max(reach) if reach else (0.0, "none", "none")
+        checker = Checker()
+        checker.check("scan pin reach", not problems and len(reach) == 2 * scan_chains and farthest[0] <= reach_max,
+                      "longest pin-to-chain distance %.1f um (%s to %s), limit %.1f um" %
+                      (farthest[0], farthest[1], farthest[2], reach_max))
 
     print("%d passed, %d failed" % (checker.passes, checker.failures))
     return 1 if checker.failures else 0

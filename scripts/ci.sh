@@ -33,6 +33,7 @@ step flow make final
 step early make early
 step layout_checks make layout_checks
 step floorplan make check_floorplan
+step scan_pin_reach make check_scan_pins
 step equivalence make equiv
 step reset_xcheck make xcheck
 step latency_count make check_latency
