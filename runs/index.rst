@@ -179,3 +179,39 @@ stands beside this table.
      - 19,283
      - 62%
      - 3.18%
+   * - R14
+     - working tree on 8508eec, not committed
+     - final, GDS
+     - 110,737
+     - +20.5
+     - 0
+     - +7.5 (both modes, FF)
+     - 0
+     - 0
+     - 19,322
+     - 62%
+     - 3.70%
+   * - R15
+     - working tree on 8508eec, not committed
+     - final, GDS
+     - 112,445
+     - +25.7
+     - 0
+     - +6.8 (both modes, FF)
+     - 0
+     - 0
+     - 19,464
+     - 62%
+     - 4.42%
+   * - R16
+     - working tree on 8508eec, not committed
+     - final, GDS
+     - 110,594
+     - +51.7
+     - 0
+     - +5.1 (both modes, FF)
+     - 0
+     - 0
+     - 19,382
+     - 62%
+     - 4.00%
