@@ -695,6 +695,8 @@ module amadora_rob_tb;
   int           neighbor_mirror [5];
   bit           neighbor_hold_credit = 0;
   bit           neighbor_hold_stream [5];
+  bit           neighbor_down = 0;          // the neighbor is in reset, port_tx_ready low
+  int           neighbor_down_cycles = 0;
   int           cut_open [bit [63:0]];    // in-order frames of an exchange leaving on streams 0 to 3
   fc_frame      neighbor_frame [5];
   byte_queue    neighbor_bytes [5];
@@ -842,7 +844,10 @@ module amadora_rob_tb;
   always @(posedge clk_port) begin
     for (int s = 0; s < 5; s++)
       neighbor_grant[s] = '0;
-    if (rst_port_n !== 1'b1) begin
+    neighbor_down_cycles = neighbor_down ? neighbor_down_cycles + 1 : 0;
+    if (neighbor_down_cycles > 2 && port_tx_valid !== 2'b00)
+      fail("port_tx sends while port_tx_ready is low");
+    if (rst_port_n !== 1'b1 || neighbor_down) begin
       for (int s = 0; s < 5; s++) begin
         neighbor_owed[s] = 0;
         neighbor_mirror[s] = 8;
@@ -1448,6 +1453,71 @@ module amadora_rob_tb;
     wait_ns(200.0);
   endtask
 
+  // Each hash bit is checked with keys whose member changes when that bit
+  // flips, two hash values a bit and six keys a value. Long frames to member
+  // 3 keep stream 0 busy meanwhile, so that the first words of the probe
+  // frames come on both lanes. The probes use members 0 to 2 only, and each
+  // is sent when the one before it has left.
+  bit hash_probes_running = 0;
+
+  task automatic hash_probes();
+    bit [63:0] key;
+    bit [63:0] long_key;
+    bit [3:0]  eligible;
+    int        sent;
+    int        member;
+    fc_frame   f;
+    eligible = eligible_now();
+    sent = 0;
+    hash_probes_running = 1;
+    fork
+      while (hash_probes_running) begin
+        if (port_backlog(0) == 0) begin
+          long_key = random_key();
+          while (select_member(exchange_hash(long_key[63:40], long_key[39:16], long_key[15:0]), weights_shadow,
+                               eligible) != 3)
+            long_key = random_key();
+          send_port(make_frame(long_key[63:40], long_key[39:16], long_key[15:0], 16'd0, 600, 1'b1, 1'b0), 0);
+        end
+        wait_ns(10.0);
+      end
+    join_none
+    wait_ns(100.0);
+    for (int b = 0; b < 8; b++)
+      for (int side = 0; side < 2; side++) begin
+        int value;
+        value = -1;
+        for (int v = 0; v < 256 && value < 0; v++)
+          if (((v >> b) & 1) == side && select_member(8'(v), weights_shadow, eligible) != 3
+              && select_member(8'(v ^ (1 << b)), weights_shadow, eligible) != 3
+              && select_member(8'(v), weights_shadow, eligible) != select_member(8'(v ^ (1 << b)), weights_shadow, eligible))
+            value = v;
+        if (value < 0) begin
+          fail($sformatf("hash probes: WEIGHTS %04h leave bit %0d unchecked", weights_shadow, b));
+          continue;
+        end
+        for (int k = 0; k < 6; k++) begin
+          key = random_key();
+          while (exchange_hash(key[63:40], key[39:16], key[15:0]) != 8'(value))
+            key = random_key();
+          f = make_frame(key[63:40], key[39:16], key[15:0], 16'(k), 64, 1'b1, 1'b0);
+          send_port(f, 1 + sent % 3);
+          sent++;
+          for (int wait_step = 0; wait_step < 40 && (!f.started || ingress_pending.exists(f.id)); wait_step++)
+            wait_ns(5.0);
+          member = -1;
+          for (int t = 0; t < 4; t++)
+            if (fabric_last_index[f.stream][t] == f.stream_index)
+              member = t;
+          if (member != select_member(8'(value), weights_shadow, eligible))
+            fail($sformatf("hash probe: %s with hash %02h went to member %0d, expected %0d", f.name(), value, member,
+                           select_member(8'(value), weights_shadow, eligible)));
+        end
+      end
+    hash_probes_running = 0;
+    wait_ns(400.0);
+  endtask
+
   task automatic latency_probes();
     fc_frame f;
     bit [63:0] key;
@@ -1598,15 +1668,16 @@ module amadora_rob_tb;
     wait_egress_idle(2000.0, "O2 case");
 
     // L1: a cut-through predecessor ends around the lookup of its successor
-    for (int offset = 0; offset < 20; offset++) begin
-      exchange_key = random_key();
-      send_in_order(0, 0, 0, 64);
-      wait_egress_idle(500.0, "L1 opening");
-      send_trunk(exchange_frame(1, 320), 1);
-      wait_ns(16.0 + 2.0 * offset);
-      send_trunk(exchange_frame(2, 64), 2);
-      wait_egress_idle(1000.0, $sformatf("L1 case at offset %0d", offset));
-    end
+    for (int trunk = 0; trunk < 4; trunk++)
+      for (int offset = 0; offset < 20; offset++) begin
+        exchange_key = random_key();
+        send_in_order(0, 0, (trunk + 3) % 4, 64);
+        wait_egress_idle(500.0, "L1 opening");
+        send_trunk(exchange_frame(1, 320), trunk);
+        wait_ns(16.0 + 2.0 * offset);
+        send_trunk(exchange_frame(2, 64), (trunk + 1) % 4);
+        wait_egress_idle(1000.0, $sformatf("L1 case on trunk %0d at offset %0d", trunk, offset));
+      end
 
     // L1 on stream 4: a released predecessor ends around the lookup of its successor
     for (int offset = 0; offset < 16; offset++) begin
@@ -1753,6 +1824,24 @@ module amadora_rob_tb;
                      trunk, early.out_stream, early.out_start_ns, opening.out_end_ns));
   endtask
 
+  task automatic restart_after_timeout(int jumped_to);
+    fc_frame early;
+    fc_frame last_in_order;
+    send_trunk(make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], 16'd0, 64, 1'b0, 1'b1), 0);
+    wait_egress_idle(500.0, "restart after loss");
+    early = exchange_frame(16'(jumped_to), 64);
+    send_trunk(early, 1);
+    wait_ns(60.0);
+    for (int count = 1; count < jumped_to; count++) begin
+      last_in_order = exchange_frame(16'(count), 64);
+      send_trunk(last_in_order, 2);
+    end
+    wait_egress_idle(800.0, "early frame after restart");
+    if (early.out_stream != 4 || early.out_start_ns < last_in_order.out_end_ns)
+      fail($sformatf("restart after loss: count %0d left on stream %0d at %.3f ns, count %0d ended at %.3f ns",
+                     jumped_to, early.out_stream, early.out_start_ns, jumped_to - 1, last_in_order.out_end_ns));
+  endtask
+
   task automatic run_timeout();
     fc_frame stuck;
     port_enable = 0;
@@ -1770,6 +1859,9 @@ module amadora_rob_tb;
     wait_egress_idle(2000.0, "single loss");
     send_in_order(6, 7, 3, 64);
     wait_egress_idle(500.0, "after single loss");
+
+    // restart after the loss, and an early frame at the count the timeout moved E to
+    restart_after_timeout(3);
 
     // two lost counts, then a lost frame that shows up late
     exchange_key = random_key();
@@ -1843,6 +1935,8 @@ module amadora_rob_tb;
     expect_delta(4, 48, "HELD", "window at 48 entries");
     expect_delta(5, 48, "RELEASED", "window at 48 entries");
     expect_delta(9, 0, "STOPS", "window at 48 entries");
+    timeout_every_entry();
+    window_holes();
 
     // pages run out: 28 long frames held, 11 stops trunk 0, 10 arrives on trunk 1
     exchange_key = random_key();
@@ -1894,6 +1988,107 @@ module amadora_rob_tb;
 
     drain(3000.0);
     check_counters(1);
+  endtask
+
+  // One held frame of each of 48 exchanges, behind a lost count, fills every
+  // entry of the smallest window, and each must leave by its own timeout. The
+  // timeouts come together and are served one at a time, so the case checks
+  // them itself instead of the model's bound for a single timeout.
+  task automatic timeout_every_entry();
+    bit [63:0] keys [48];
+    fc_frame   held [48];
+    mark_counters();
+    ring_write(8'h04, 32'd64);
+    for (int k = 0; k < 48; k++) begin
+      exchange_key = random_key();
+      keys[k] = exchange_key;
+      send_trunk(exchange_frame(0, 64), k % 4);
+    end
+    wait_egress_idle(2000.0, "entry openings");
+    for (int k = 0; k < 48; k++) begin
+      exchange_key = keys[k];
+      held[k] = exchange_frame(2, 64);
+      held[k].own_check = 1;
+      send_trunk(held[k], k % 4);
+    end
+    wait_egress_idle(8000.0, "timeout in every entry");
+    foreach (held[k])
+      if (held[k].out_stream != 4 || held[k].out_start_ns - held[k].arrive_ns < model.timeout_min_ns)
+        fail($sformatf("timeout in every entry: count 2 of exchange %0d left on stream %0d after %.1f ns", k,
+                       held[k].out_stream, held[k].out_start_ns - held[k].arrive_ns));
+    read_counters();
+    expect_delta(4, 48, "HELD", "timeout in every entry");
+    expect_delta(5, 48, "RELEASED", "timeout in every entry");
+    expect_delta(6, 48, "LOST", "timeout in every entry");
+    expect_delta(9, 0, "STOPS", "timeout in every entry");
+    model.lost += 48;
+    ring_write(8'h04, 32'd2048);
+  endtask
+
+  // The smallest window is filled with four held frames of each of 12
+  // exchanges, all in order on one trunk. Then one exchange at a time is
+  // released, and the four entries it frees are taken by the held frames of
+  // a new exchange that arrive on all four trunks at once. A frame that
+  // finds a free entry never stops its trunk.
+  task automatic wait_frames_left(fc_frame frames [$], realtime limit_ns, string what);
+    realtime start;
+    bit left;
+    start = $realtime;
+    do begin
+      wait_ns(10.0);
+      left = 1;
+      foreach (frames[i])
+        if (egress_pending.exists(frames[i].id) || !frames[i].out_started)
+          left = 0;
+    end while (!left && $realtime - start < limit_ns);
+    if (!left)
+      fail($sformatf("%s did not finish within %.0f ns", what, limit_ns));
+  endtask
+
+  task automatic window_holes();
+    bit [63:0] fillers [12];
+    fc_frame   blocks [60];                  // counts 1 to 5 of each exchange
+    fc_frame   frames [$];
+    mark_counters();
+    for (int k = 0; k < 12; k++) begin
+      exchange_key = random_key();
+      send_trunk(exchange_frame(0, 64), k % 4);
+      for (int i = 0; i < 5; i++)
+        blocks[5 * k + i] = exchange_frame(16'(1 + i), 64);
+    end
+    wait_egress_idle(1000.0, "hole openings");
+    for (int k = 0; k < 12; k++)
+      for (int i = 1; i < 5; i++)
+        send_trunk(blocks[5 * k + i], 1);
+    while (trunk_backlog(1) > 0)
+      wait_ns(20.0);
+    wait_ns(200.0);
+    for (int k = 0; k < 12; k++) begin
+      send_trunk(blocks[5 * k], 0);
+      frames.delete();
+      for (int i = 0; i < 5; i++)
+        frames.push_back(blocks[5 * k + i]);
+      wait_frames_left(frames, 1000.0, $sformatf("hole %0d release", k));
+      exchange_key = random_key();
+      fillers[k] = exchange_key;
+      frames.delete();
+      frames.push_back(exchange_frame(0, 64));
+      send_trunk(frames[0], 0);
+      wait_frames_left(frames, 500.0, $sformatf("hole %0d opening", k));
+      for (int t = 0; t < 4; t++)
+        send_trunk(exchange_frame(16'(2 + t), 64), t);
+      wait_ns(150.0);
+    end
+    for (int k = 0; k < 12; k++) begin
+      exchange_key = fillers[k];
+      send_trunk(exchange_frame(1, 64), k % 4);
+      wait_ns(150.0);
+    end
+    wait_egress_idle(3000.0, "hole fillers");
+    read_counters();
+    expect_delta(4, 96, "HELD", "window holes");
+    expect_delta(5, 96, "RELEASED", "window holes");
+    expect_delta(9, 0, "STOPS", "window holes");
   endtask
 
   // NEW EXCHANGE
@@ -2125,6 +2320,44 @@ module amadora_rob_tb;
       ingress_pending[id].cut_allowed = 1;
   endfunction
 
+  // One long frame is on its member when the member's link goes down, either
+  // stalled by withheld trunk_tx credits or still flowing. Exactly that frame
+  // is cut and counted, and nothing of its discarded rest reaches trunk_tx.
+  task automatic member_cut_case(int member, bit stalled);
+    bit [63:0] key;
+    fc_frame f;
+    longint cut_before;
+    bit [31:0] discarded_before;
+    bit [31:0] discarded_after;
+    key = random_key();
+    while (select_member(exchange_hash(key[63:40], key[39:16], key[15:0]), weights_shadow, eligible_now()) != member)
+      key = random_key();
+    read_counter(2, discarded_before);
+    cut_before = ingress_cut;
+    fabric_hold_credit[member] = stalled;
+    f = make_frame(key[63:40], key[39:16], key[15:0], 16'(member), 2176, 1'b1, 1'b0);
+    send_port(f, member);
+    wait_ns(stalled ? 400.0 : 100.0);
+    if (!f.started || !ingress_pending.exists(f.id))
+      fail($sformatf("member %0d cut: %s was not in flight inside the block", member, f.name()));
+    f.cut_allowed = 1;
+    trunk_link_up[member] = 0;
+    update_eligibility();
+    wait_ns(100.0);
+    fabric_hold_credit[member] = 0;
+    wait_ns(300.0);
+    trunk_link_up[member] = 1;
+    update_eligibility();
+    drain(2000.0);
+    if (ingress_pending.exists(f.id) || ingress_cut != cut_before + 1)
+      fail($sformatf("member %0d cut: %s did not end at trunk_tx with eof and error", member, f.name()));
+    read_counter(2, discarded_after);
+    if (discarded_after != discarded_before + 1)
+      fail($sformatf("member %0d cut: DISCARDED rose by %0d for one frame cut", member, discarded_after - discarded_before));
+    $display("member %0d cut, %s: DISCARDED went from %0d to %0d", member, stalled ? "stalled" : "flowing",
+             discarded_before, discarded_after);
+  endtask
+
   task automatic run_link_down();
     longint in_words;
     longint out_words;
@@ -2218,6 +2451,12 @@ module amadora_rob_tb;
     read_counters();
     expect_counter(2, longint'(discarded_before) + 4, "DISCARDED");
     expect_counter(0, ingress_delivered, "FRAMES_IN");
+
+    // a frame cut on each member in turn
+    for (int member = 0; member < 4; member++) begin
+      member_cut_case(member, 1'b1);
+      member_cut_case(member, 1'b0);
+    end
   endtask
 
   // RING
@@ -2266,6 +2505,8 @@ module amadora_rob_tb;
     ring_write(8'h02, 32'h0000_3051);
     ingress_probes(12);
     ring_write(8'h01, 32'hF);
+    ring_write(8'h02, 32'h0000_1F11);
+    hash_probes();
     ring_write(8'h02, 32'h0000_1111);
 
     // packets for other nodes and other opcodes pass unchanged
@@ -2479,6 +2720,137 @@ module amadora_rob_tb;
                      counter[10], egress_cut + egress_dropped - cut_before));
     $display("reset of %s domain at %.1f ns: %0d ingress and %0d egress frames cut, %0d left unfinished",
              domain, assert_ns, ingress_cut, egress_cut, egress_dropped);
+    if (domain == "core" || domain == "trunk")
+      reset_together(domain);
+    if (domain == "trunk")
+      trunk_reset_sweep();
+    if (domain == "port")
+      neighbor_resets();
+  endtask
+
+  // The neighbor on the port side resets under egress traffic, with
+  // port_tx_ready low for one to four port cycles. Words sent before its
+  // ready rose are lost, which includes those that it samples at the first
+  // edge after the rise, and afterwards every word must belong to a frame
+  // that starts with sof on its stream.
+  task automatic neighbor_resets();
+    longint dropped_before;
+    dropped_before = egress_dropped;
+    new_pools();
+    egress_running = 1;
+    wait_core(600);
+    for (int dip = 0; dip < 16; dip++) begin
+      @(posedge clk_port);
+      #(drive_delay);
+      relax_all_in_flight();
+      new_pools();
+      neighbor_down = 1;
+      port_tx_ready = 0;
+      repeat (1 + dip % 4)
+        @(posedge clk_port);
+      #(drive_delay);
+      port_tx_ready = 1;
+      @(posedge clk_port);
+      #(drive_delay);
+      neighbor_down = 0;
+      wait_ns(60.0 + 7.0 * dip);
+    end
+    egress_running = 0;
+    drain(5000.0);
+    $display("neighbor resets: %0d egress frames left unfinished in 16 resets", egress_dropped - dropped_before);
+  endtask
+
+  // Short trunk resets under two-word frames on every trunk, so that the
+  // reset cuts frames at every beat of a word. Each cut frame must still be
+  // ended by one eof word with error, and no other frame may start early.
+  task automatic trunk_reset_sweep();
+    frame_queue queue;
+    longint cut_before;
+    cut_before = egress_cut;
+    egress_fixed_length = 64;
+    for (int round = 0; round < 24; round++) begin
+      new_pools();
+      egress_running = 1;
+      wait_ns(150.0 + 0.1 * round);
+      egress_running = 0;
+      relax_all_in_flight();
+      rst_trunk_n = 0;
+      trunk_reset_ns = $realtime;
+      wait_ns(20.0);
+      relax_all_in_flight();
+      for (int t = 0; t < 4; t++) begin
+        queue = trunk_queue[t];
+        queue.items.delete();
+      end
+      rst_trunk_n = 1;
+      drain(3000.0);
+    end
+    egress_fixed_length = 0;
+    $display("trunk reset sweep: %0d egress frames cut in 24 resets", egress_cut - cut_before);
+  endtask
+
+  // Core and trunk reset together in mid-traffic, and the named one released
+  // 120 ns before the other. Each FIFO side must wait for the other side's
+  // release, so all four trunks carry traffic again afterwards.
+  task automatic reset_together(string first);
+    longint delivered_before;
+    longint egress_before;
+    frame_queue queue;
+    new_pools();
+    ingress_running = 1;
+    egress_running = 1;
+    wait_core(1000 + source.range(0, 300));
+
+    // assert both in mid-traffic
+    egress_running = 0;
+    relax_all_in_flight();
+    new_pools();
+    rst_core_n = 0;
+    core_reset_ns = $realtime;
+    rst_trunk_n = 0;
+    trunk_reset_ns = $realtime;
+    wait_ns(150.0);
+    relax_all_in_flight();
+    for (int t = 0; t < 4; t++) begin
+      queue = trunk_queue[t];
+      queue.items.delete();
+    end
+    model.clear();
+    member_enable_shadow = 4'hF;
+    weights_shadow = 16'h1111;
+    timeout_shadow = 16'd256;
+    set_timeout_bounds();
+    delivered_before = ingress_delivered;
+    egress_before = egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] + egress_frames[4];
+
+    // release one, then the other
+    if (first == "core") begin
+      rst_core_n = 1;
+      core_release_ns = $realtime;
+      wait_ns(120.0);
+      rst_trunk_n = 1;
+    end else begin
+      rst_trunk_n = 1;
+      wait_ns(120.0);
+      rst_core_n = 1;
+      core_release_ns = $realtime;
+    end
+    egress_running = 1;
+    wait_port_ready(2000.0);
+    wait_core(2500);
+    ingress_running = 0;
+    egress_running = 0;
+    drain(15000.0);
+    if (ingress_delivered == delivered_before)
+      fail($sformatf("no ingress frame passed after the core and trunk reset, %s released first", first));
+    if (egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] + egress_frames[4] == egress_before)
+      fail($sformatf("no egress frame passed after the core and trunk reset, %s released first", first));
+    read_counters();
+    if (longint'(counter[0]) > ingress_delivered - delivered_before + 8)
+      fail("FRAMES_IN kept counts from before the core and trunk reset");
+    $display("core and trunk reset together, %s released first: %0d ingress and %0d egress frames after it",
+             first, ingress_delivered - delivered_before,
+             egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] + egress_frames[4] - egress_before);
   endtask
 
   // MAIN
