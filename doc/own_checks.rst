@@ -153,6 +153,14 @@ own chain list.
    * - Reset four-state simulation
      - 14 control outputs known at 3,572 clock edges
      - PASS
+   * - Latency count on the RTL
+     - ingress worst 7 core cycles (limit 8), in-order egress worst 12
+       (limit 12), over every bench run
+     - PASS
+   * - Scan pin reach
+     - 559.9 um from ``scan_in[0]`` to its chain's first flop (limit
+       262.2 um)
+     - FAIL
 
 .. list-table::
    :header-rows: 1
@@ -206,11 +214,15 @@ Every insertion is inside 380 ps, and ``clk_port`` is level with
 * ``scan_clk`` skew is 79.4 ps at SS, over the 60 ps limit. In shift mode it
   reaches all four trees, and its macro pins lie up to 55 ps ahead of its
   mean.
-* 127 of 27,041 ``clk_core`` registers lie more than 15 ps from their mean
-  at SS, up to 22.8 ps late. Most are the reorder buffer's bank registers.
-* Every macro pin on ``clk_core`` lies outside 35 to 45 ps at SS. The offset
-  is made of cell delays, so it shrinks with the corner (mean 25.3, 17.4 and
-  12.7 ps at SS, TT and FF on ``clk_core``).
+* Macro pins lie outside the specification's 10 to 30 ps: 8.2 to 34.0 ps
+  early on ``clk_core`` and 27.7 to 40.1 ps on ``clk_trunk`` at SS. The
+  offset is made of cell delays, so it shrinks with the corner (mean 25.3,
+  17.4 and 12.7 ps at SS, TT and FF on ``clk_core``), and one pin is 3.8 ps
+  late at FF.
+
+Every register lies within the specification's 25 ps of its mean, the
+latest 22.8 ps late on ``clk_core`` at SS (the reorder buffer's bank
+registers).
 
 How each was seen to fail
 -------------------------
@@ -253,3 +265,215 @@ Limits
   views, so the macro pins' figures are estimates.
 * The clock check reads sinks from the timer's register list. A flop that
   no clock reaches is reported as an unclocked sink and fails the check.
+
+Mutation testing
+----------------
+
+The sign-off's mutation check draws 30 mutants over all modules and 20 more
+in control logic, and the bench must catch 26 and 14 of them. On the RTL of
+R13 the default draw left seven survivors. We applied each one by hand to a
+copy of the RTL, in the one instance that the draw names, and ran the twelve
+bench runs on it. Two survivors showed gaps in the bench and now have cases
+that catch them. Three change nothing that a sequence at the ports can
+show, one needs a run far longer than the bench's, and one shows only in a
+case that the interface leaves open.
+With 21, 26, 90, 92 and 98 applied, a checksum of every output pin at every
+clock edge came out the same as on the clean RTL in all twelve runs.
+
+.. list-table:: Survivors of the default draw
+   :header-rows: 1
+   :widths: 6 24 34 36
+
+   * - Mutant
+     - Place
+     - Change
+     - Outcome
+   * - 1
+     - ``trunk_staging.sv:122``, member 0
+     - the discard event is never raised
+     - caught by ``link_down``: a frame cut on member 0 leaves ``DISCARDED``
+       unchanged
+   * - 11
+     - ``sync_bit.sv:14``, echo synchronizer on the read side of the trunk 3
+       egress FIFO
+     - output inverted
+     - caught by ``reset_core``: after core and trunk are reset together and
+       the core is released first, trunk 3 carries nothing
+   * - 21
+     - ``reg_file.sv:179``, ``STOPS``
+     - bit 21 of the snapshot stuck at 0
+     - out of reach of a run
+   * - 26
+     - ``reorder_buffer.sv:232``
+     - page-link read data marked valid in every cycle but the one after a
+       read
+     - not visible at the ports
+   * - 90
+     - ``trunk_fifo_handshake.sv:39``, read side of the trunk 3 egress FIFO
+     - ``waiting`` stuck at 0
+     - not visible at the ports
+   * - 92
+     - ``port_rx.sv:55``
+     - the port toggle ignores the port reset
+     - not visible at the ports
+   * - 98
+     - ``ingress_buffer.sv:106``, entry 2
+     - the "no member" flag is loaded in every cycle
+     - left open by the interface
+
+The cases added for them:
+
+* ``link_down`` ends with a frame cut on each member in turn. A frame of
+  2,176 bytes goes to the member that its hash selects, and the member's
+  link goes down in mid-frame, once with the member's trunk_tx credits
+  withheld and once with the frame still flowing. The frame must end at
+  trunk_tx with eof and error, nothing may follow it there, and
+  ``DISCARDED`` must rise by exactly one.
+* ``reset_core`` and ``reset_trunk`` each end with core and trunk reset
+  together in mid-traffic, the core released 120 ns before the trunk in
+  the first run and after it in the second. All four trunks must carry
+  traffic again. Mutant 11 lets the read side end its request in the first
+  cycle after its reset, because the reset value of the synchronizer reads
+  as an echo. When the write side is still in reset it never sees that
+  request, and the read side then waits for an echo forever.
+
+Why the others stay:
+
+* 21. ``STOPS`` reaches bit 21 after 2,097,152 stops. Every stopped frame
+  has at least eight beats on its link, so four trunks give at most one
+  stop in 1.6 ns. That is 3.4 ms of simulated time, about 140 s of
+  simulation against the 12 s of a run.
+* 26. The page-link table is read only by the reorder buffer's reader, and
+  its read data hold until the next read. The reader uses a link when it
+  issues word 7 of a page, at least eight cycles after the read that
+  fetched it. The mutant loads the link register in every cycle except the
+  one after a read, so it takes the new link one cycle later than the
+  design, five cycles before it is used. It also marks the link valid
+  early, which lifts a wait at word 7 that never happens, because the link
+  is always in time.
+* 90. The read side raises its request only in a core reset, and
+  ``waiting`` then keeps it cleared until the write side's echo falls,
+  that is, until the write side has left its own clear. Without it the read
+  side leaves its clear a few cycles earlier. In that interval the write
+  side takes no beat and exports a pointer of zero, and the read side's
+  pointer is zero too, so the read side sees the empty FIFO that it sees
+  afterwards anyway. After a core reset ``trunk_rx_ready`` also stays low
+  for the 256 cycles of the context sweep.
+* 92. The core takes a port word in the core cycle in which the port toggle
+  differs from its core copy, whatever the toggle's value. Without its
+  reset the toggle runs on through a port reset. The strobes it gives
+  capture nothing, because the valid bits of the port input register are
+  reset, and the credit count they restart is dropped, because
+  ``port_rx_credit`` stays 0 until ``port_rx_ready`` has been high for a
+  port cycle and ready rises only on an empty buffer.
+* 98. The flag marks a buffered first word for which no member could be
+  selected, because the weights of the eligible members add up to 0. The
+  mutant keeps entry 2's flag equal to the present selection instead of
+  the one made when the word arrived, so the two differ only if that sum
+  passes between 0 and non-zero while a first word waits in entry 2. With
+  a sum of 0 the interface's rule selects no member, and the interface
+  states neither where such a frame goes (the design sends it to the
+  eligible member with the least fill and counts it as re-steered) nor
+  whether the weights and eligibility are taken when the first word
+  arrives or when it leaves the buffer. The bench can judge the case once
+  the interface states both.
+
+A second draw with seed 7 reviewed the bench after these cases were in. It
+left ten survivors, of which seven showed gaps and now have cases.
+
+.. list-table:: Survivors of the draw with seed 7
+   :header-rows: 1
+   :widths: 6 24 34 36
+
+   * - Mutant
+     - Place
+     - Change
+     - Outcome
+   * - 6
+     - ``trunk_staging.sv:85``, member 1
+     - beats of discarded words are still written to the FIFO
+     - caught by ``link_down``: beats outside a frame at trunk_tx 1 after a
+       cut in a flowing frame
+   * - 8
+     - ``flight_tracker.sv:101``, stream 0
+     - a hold never marks a frame in flight on stream 0
+     - caught by ``reorder``: with the predecessor on trunk 0 the successor
+       waits for its timeout
+   * - 18
+     - ``ring_node.sv:76``
+     - the node is armed during the ring reset
+     - left open by the interface
+   * - 27
+     - ``ingress_parser.sv:41``, lane 1
+     - bit 5 of the XOR of the six address bytes stuck at 1
+     - caught by ``ring``: hash probes go to the wrong member
+   * - 91
+     - ``timeout_scan.sv:110``
+     - the timeout's broadcast request stuck at 1
+     - caught by ``timeout``: after a restart, the frame at the count of the
+       last timeout leaves at once, ahead of its predecessors
+   * - 99
+     - ``trunk_rx_link.sv:66``, trunk 3
+     - ``trunk_rx_ready`` may rise on a FIFO that is not empty
+     - not visible at the ports
+   * - 104
+     - ``reorder_window.sv:218``
+     - the search for the first free entry misses entries 40 to 43
+     - caught by ``window_full``: a frame stops its trunk although an entry
+       is free
+   * - 106
+     - ``output_mux.sv:69``
+     - a word moved while the port side is stopped is not dropped
+     - caught by ``reset_port``: a word outside a frame after the neighbor
+       resets
+   * - 107
+     - ``egress_gather.sv:254``, trunk 1
+     - the closing word of a frame cut at a word boundary keeps a stale sof
+     - caught by ``reset_trunk``: a frame starts inside another
+   * - 109
+     - ``reorder_window.sv:100``, entry 20
+     - entry 20 never ages
+     - caught by ``window_full``: the frame in entry 20 never leaves
+
+The cases added for them:
+
+* ``link_down``: the flowing cut above.
+* ``reorder``: the race of a cut-through predecessor's end with its
+  successor's lookup now runs with the predecessor on every trunk, not on
+  trunk 1 alone.
+* ``ring``: hash probes with ``WEIGHTS`` at 0x1F11. For every hash bit, two
+  hash values whose member changes when that bit flips get six keys each,
+  and each probe frame must go to the member that its hash selects. Long
+  frames to member 3 keep stream 0 busy meanwhile, so the probes' first
+  words come on both lanes.
+* ``timeout``: after the single loss, the exchange restarts, and a frame
+  with the count that the timeout moved E to is held until counts 1 and 2
+  have passed.
+* ``window_full``: a timeout in every entry, with one held frame behind a
+  lost count in each of 48 exchanges, and window holes, where the full
+  window is emptied four entries at a time and refilled by frames that
+  arrive on all four trunks at once, with ``STOPS`` unchanged.
+* ``reset_port``: the neighbor resets 16 times under egress traffic, with
+  ``port_tx_ready`` low for one to four port cycles. Words that it samples
+  before its ready has risen are dropped, and every later word must belong
+  to a frame that began with sof on its stream.
+* ``reset_trunk``: 24 short trunk resets under two-word frames on every
+  trunk, so that the cuts fall on every beat of a word.
+
+Why the others stay:
+
+* 18. The node drops the rest of a packet whose first symbol came during
+  its reset, so that no later node takes a tail for a packet. The mutant
+  arms the node during the reset, and such a tail leaves as a short packet.
+  The interface states that the ring passes nothing during the reset and
+  that every symbol passes with a delay of 8 cycles, but not what becomes
+  of a packet that the release cuts in two.
+* 99. ``trunk_rx_ready`` falls only when the FIFO's write side clears,
+  which a reset of either domain causes, or while the core is in reset or
+  sweeping, and a core reset clears the FIFO too. Nothing is written while
+  ready is low, so the FIFO is empty whenever ready can rise.
+
+On the final bench the default draw catches 28 of 30 and 17 of 20, and the
+draw with seed 7 catches 29 of 30 and 19 of 20. The run record "Mutants: a
+review draw with seed 7" has the report's lines.
+
