@@ -271,9 +271,9 @@ Mutation testing
 
 The sign-off's mutation check draws 30 mutants over all modules and 20 more
 in control logic, and the bench must catch 26 and 14 of them. On the RTL of
-R13 the default draw left seven survivors. We applied each one by hand to a
-copy of the RTL, in the one instance that the draw names, and ran the twelve
-bench runs on it. Two survivors showed gaps in the bench and now have cases
+R13 the default draw left seven survivors. Each one was applied to a copy
+of the RTL, in the one instance that the draw names, and the twelve bench
+runs were run on it. Two survivors showed gaps in the bench and now have cases
 that catch them. Three change nothing that a sequence at the ports can
 show, one needs a run far longer than the bench's, and one shows only in a
 case that the interface leaves open.
@@ -379,7 +379,7 @@ Why the others stay:
   the interface states both.
 
 A second draw with seed 7 reviewed the bench after these cases were in. It
-left ten survivors, of which seven showed gaps and now have cases.
+left ten survivors, of which eight showed gaps and now have cases.
 
 .. list-table:: Survivors of the draw with seed 7
    :header-rows: 1
@@ -458,7 +458,8 @@ The cases added for them:
   before its ready has risen are dropped, and every later word must belong
   to a frame that began with sof on its stream.
 * ``reset_trunk``: 24 short trunk resets under two-word frames on every
-  trunk, so that the cuts fall on every beat of a word.
+  trunk, so that the cuts fall on many different beats of a word (87 frames
+  were cut). Each cut frame must end with one eof word with error.
 
 Why the others stay:
 

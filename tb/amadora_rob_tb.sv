@@ -2761,8 +2761,9 @@ module amadora_rob_tb;
   endtask
 
   // Short trunk resets under two-word frames on every trunk, so that the
-  // reset cuts frames at every beat of a word. Each cut frame must still be
-  // ended by one eof word with error, and no other frame may start early.
+  // resets cut frames at many different beats of a word. Each cut frame must
+  // still be ended by one eof word with error, and no other frame may start
+  // inside it.
   task automatic trunk_reset_sweep();
     frame_queue queue;
     longint cut_before;
