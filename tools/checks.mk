@@ -37,3 +37,19 @@ check_latency:
 	  grep -E '^(ingress|egress) latency: worst [0-9]+ core' $$log | sed 's/^/  /'; \
 	done; \
 	exit $$status
+
+# RELEASE BURST
+# The window_full run with the count 1 frames of twelve new exchanges sent
+# back to back. It fails on the present RTL (release loop queue of eight) and
+# is listed open until the RTL is changed.
+RELEASE_BURST_LOG := $(CHECK_DIR)/release_burst/window_full.log
+
+.PHONY: check_release_burst
+check_release_burst:
+	@mkdir -p $(dir $(RELEASE_BURST_LOG))
+	@timeout 900 $(SIM) sim $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) --top amadora_rob_tb \
+	  --seed 1 +test=window_full +release_burst +period_ns=$(CORE_PERIOD) > $(RELEASE_BURST_LOG) 2>&1; \
+	  code=$$?; \
+	  grep -E '^BENCH (PASS|FAIL)' $(RELEASE_BURST_LOG) | head -3; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(RELEASE_BURST_LOG); then echo "pass window_full +release_burst"; \
+	  else echo "FAIL window_full +release_burst (simulator exit $$code, log $(RELEASE_BURST_LOG))"; exit 1; fi
