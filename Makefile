@@ -181,7 +181,7 @@ check_clock_tree:
 check_cell_shares:
 	python3 scripts/cell_shares.py --def $(CHECK_LAYOUT)/6_final.def --platform $(PLATFORM_DIR)
 
-own_checks: xcheck check_latency check_scan check_scan_pins check_clock_tree check_cell_shares
+own_checks: xcheck check_latency check_release_burst check_scan check_scan_pins check_clock_tree check_cell_shares
 
 # HOLD REPORT
 # The hand-off's hold tables, written into doc/ from a layout and its sign-off.

@@ -262,3 +262,48 @@ showed the fault.
      - The specification's size is the measured one, by unit, from the
        synthesized netlist; the design is neither padded nor cut.
      - ``scripts/size_table.py``; runs record R01
+
+Findings from the bench
+-----------------------
+
+These faults of the RTL came from bench cases written after the mutation
+check. The RTL is frozen for this release, so each stays open with a case
+that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Twelve exchanges whose count 1 frames end back to back on the four
+       trunks raise twelve broadcast requests at once. The release loop's
+       queue holds eight and drops the ninth, so that exchange's held
+       frames leave only at their timeout (26.6 us after count 1 ended),
+       against ordering rule 6 of the interface. No frame is lost or
+       reordered.
+     - medium
+     - Open. The queue can never hold more than WINDOW_DEPTH + 10
+       requests: the port output ends at most one frame every two cycles,
+       the loop serves one request every two cycles, and the requests
+       that the port cannot pay for at once belong to window entries, of
+       which there are WINDOW_DEPTH. A queue of WINDOW_DEPTH + 16 entries
+       without a full state passes the bench (+2,473 registers and +6,792
+       synthesized cells, about 116,000 placed). Back-pressure on the
+       trunks' cut-through when the queue nears full would keep it at
+       about 16 entries, at some throughput in bursts. Either is a change
+       of the RTL and of every layout after it.
+     - ``make check_release_burst`` (fails), listed in ``signoff/pending``
+   * - T2
+     - The protocol model keeps one pending broadcast for each exchange and
+       never loses one (decision D10), while the RTL queues every request
+       in eight places and drops one on overflow. The model therefore could
+       not show T1.
+     - low
+     - Open. A model of the RTL's queue, with its depth, would show T1 and
+       prove the fix of T1 at the model's sizes.
+     - ``doc/models.rst``, decision D10

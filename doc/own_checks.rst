@@ -35,6 +35,10 @@ clock reaches all end in ``FAIL``.
    * - Hand-off views read as the chip reads them
      - ``scripts/view_check.py``, ``scripts/view_check.tcl``
      - ``view_check``
+   * - Release of held frames under a burst of broadcast requests, on the
+       RTL (fails on this RTL, design review T1)
+     - ``tb/amadora_rob_tb.sv`` with ``+release_burst``
+     - ``check_release_burst``
 
 The targets read the final layout in ``build/amadora_rob`` and write their
 work to ``build/amadora_rob/checks``. ``CHECK_LAYOUT`` and ``CHECK_DIR`` point
@@ -161,6 +165,10 @@ own chain list.
      - 559.9 um from ``scan_in[0]`` to its chain's first flop (limit
        262.2 um)
      - FAIL
+   * - Release burst on the RTL
+     - count 2 of new exchange 8 starts 26.6 us after its predecessor
+       ended, at its timeout (limit 2 us)
+     - FAIL
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +255,12 @@ Clock trees
   (``--reuse``) with limits widened on the command line (``--skew-max 200
   --insertion-max 500 --flop-window 40 --macro-window 80 --balance-max
   120``) pass, so the verdict follows the limits.
+
+Release burst
+  It fails on the present RTL. On a copy of the RTL whose release loop
+  queue has WINDOW_DEPTH + 16 entries and no full state, the same run
+  passes, with every held frame started within 2 us of its predecessor's
+  end.
 
 Cell shares
   ``tests/cases/cell_shares_over.def`` is a small placed design with two hold
@@ -453,6 +467,10 @@ The cases added for them:
   lost count in each of 48 exchanges, and window holes, where the full
   window is emptied four entries at a time and refilled by frames that
   arrive on all four trunks at once, with ``STOPS`` unchanged.
+  With ``+release_burst`` the twelve count-1 frames that release the
+  refilled exchanges also arrive back to back, and every held frame must
+  start within 2 us of its predecessor's end. That variant fails on this
+  RTL and is kept as ``make check_release_burst``.
 * ``reset_port``: the neighbor resets 16 times under egress traffic, with
   ``port_tx_ready`` low for one to four port cycles. Words that it samples
   before its ready has risen are dropped, and every later word must belong

@@ -94,10 +94,16 @@ release loop keeps eight broadcast requests, and the ninth, raised when
 that count 1 ended, found the queue full and was dropped
 (``release_loop.sv``, ``bq_push_trk``). The interface's ordering rule 6
 releases the held frame when its predecessor ends, so this is a fault of
-the RTL. The RTL is unchanged and the fault is open. The case now sends the
-count-1 frames 150 ns apart, and taking that wait out of ``window_holes``
-in ``tb/amadora_rob_tb.sv`` reproduces the fault in the ``window_full``
-run.
+the RTL. The RTL is unchanged and the fault is open (design review, Findings from the
+bench, T1). The sign-off's ``window_full`` run sends the count-1 frames
+150 ns apart. The same case with them back to back is kept in the bench
+behind ``+release_burst`` and runs as ``make check_release_burst``, which
+fails on this RTL:
+
+.. code-block:: text
+
+   BENCH FAIL at 48936.713 ns [window_full]: window holes together: count 2 of new exchange 8
+   started 26563.1 ns after count 1 ended, past the 2000 ns that its release allows (timeout 26143 ns)
 
 Results
 -------

@@ -37,6 +37,7 @@ step scan_pin_reach make check_scan_pins
 step equivalence make equiv
 step reset_xcheck make xcheck
 step latency_count make check_latency
+step release_burst make check_release_burst
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1936,7 +1936,13 @@ module amadora_rob_tb;
     expect_delta(5, 48, "RELEASED", "window at 48 entries");
     expect_delta(9, 0, "STOPS", "window at 48 entries");
     timeout_every_entry();
-    window_holes();
+    window_holes(0);
+
+    // The release loop drops a broadcast request when its queue of eight is
+    // full, so this case fails on the present RTL. It runs only with
+    // +release_burst (make check_release_burst), as a listed miss.
+    if ($test$plusargs("release_burst"))
+      window_holes(1);
 
     // pages run out: 28 long frames held, 11 stops trunk 0, 10 arrives on trunk 1
     exchange_key = random_key();
@@ -2029,7 +2035,10 @@ module amadora_rob_tb;
   // exchanges, all in order on one trunk. Then one exchange at a time is
   // released, and the four entries it frees are taken by the held frames of
   // a new exchange that arrive on all four trunks at once. A frame that
-  // finds a free entry never stops its trunk.
+  // finds a free entry never stops its trunk. With together set, the count 1
+  // frames of the 12 new exchanges arrive back to back, so their ends ask for
+  // 12 broadcasts at once, and every held frame must still leave behind its
+  // own predecessor's end instead of at its timeout.
   task automatic wait_frames_left(fc_frame frames [$], realtime limit_ns, string what);
     realtime start;
     bit left;
@@ -2045,10 +2054,14 @@ module amadora_rob_tb;
       fail($sformatf("%s did not finish within %.0f ns", what, limit_ns));
   endtask
 
-  task automatic window_holes();
+  task automatic window_holes(bit together);
     bit [63:0] fillers [12];
     fc_frame   blocks [60];                  // counts 1 to 5 of each exchange
     fc_frame   frames [$];
+    fc_frame   openers [12];                 // count 1 of each new exchange
+    fc_frame   refills [48];                 // counts 2 to 5 of each new exchange
+    string     what;
+    what = together ? "window holes together" : "window holes";
     mark_counters();
     for (int k = 0; k < 12; k++) begin
       exchange_key = random_key();
@@ -2075,20 +2088,32 @@ module amadora_rob_tb;
       frames.push_back(exchange_frame(0, 64));
       send_trunk(frames[0], 0);
       wait_frames_left(frames, 500.0, $sformatf("hole %0d opening", k));
-      for (int t = 0; t < 4; t++)
-        send_trunk(exchange_frame(16'(2 + t), 64), t);
+      for (int t = 0; t < 4; t++) begin
+        refills[4 * k + t] = exchange_frame(16'(2 + t), 64);
+        send_trunk(refills[4 * k + t], t);
+      end
       wait_ns(150.0);
     end
     for (int k = 0; k < 12; k++) begin
       exchange_key = fillers[k];
-      send_trunk(exchange_frame(1, 64), k % 4);
-      wait_ns(150.0);
+      openers[k] = exchange_frame(1, 64);
+      send_trunk(openers[k], k % 4);
+      if (!together)
+        wait_ns(150.0);
     end
-    wait_egress_idle(3000.0, "hole fillers");
+
+    // A held frame left behind waits for its timeout, so the wait covers one
+    // and the check below names it.
+    wait_egress_idle(together ? model.timeout_min_ns + 3000.0 : 3000.0, $sformatf("%s fillers", what));
+    foreach (refills[i])
+      if (!refills[i].out_started || refills[i].out_start_ns - openers[i / 4].out_end_ns > 2000.0)
+        fail($sformatf("%s: count %0d of new exchange %0d started %.1f ns after count 1 ended, past the 2000 ns that its release allows (timeout %.0f ns)",
+                       what, 2 + i % 4, i / 4, refills[i].out_start_ns - openers[i / 4].out_end_ns,
+                       model.timeout_min_ns));
     read_counters();
-    expect_delta(4, 96, "HELD", "window holes");
-    expect_delta(5, 96, "RELEASED", "window holes");
-    expect_delta(9, 0, "STOPS", "window holes");
+    expect_delta(4, 96, "HELD", what);
+    expect_delta(5, 96, "RELEASED", what);
+    expect_delta(9, 0, "STOPS", what);
   endtask
 
   // NEW EXCHANGE
