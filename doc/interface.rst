@@ -256,19 +256,45 @@ member by the programmed weights (register ``WEIGHTS``) among the eligible
 members. A member is eligible when its bit in ``MEMBER_ENABLE`` is set and
 ``trunk_link_up`` is high for it. Let ``w[i]`` be the weight of eligible member
 *i* (0 for others), ``T`` their sum and ``h`` the 8-bit hash. The selected
-member is the lowest *i* with ``(h * T) >> 8 < w[0] + ... + w[i]``.
+member is the lowest *i* with ``(h * T) >> 8 < w[0] + ... + w[i]``. When ``T``
+is 0, no member is selected.
 
 The hash ``h`` is the XOR of the eleven bytes D_ID[23:16], D_ID[15:8],
 D_ID[7:0], S_ID[23:16], S_ID[15:8], S_ID[7:0], OX_ID[15:8], OX_ID[7:0],
 and the three sums (D_ID[7:0] + S_ID[7:0]), (OX_ID[7:0] + D_ID[15:8]) and
 (OX_ID[15:8] + S_ID[15:8]), each modulo 256.
 
-The selected member is replaced by the eligible member with the least fill
-(lowest number on a tie) when:
+The selection uses the weights and eligible members in effect when the
+frame's first word arrives at port_rx. It is kept while that word waits in
+the ingress buffer, whatever is written to ``WEIGHTS`` meanwhile. The checks
+below use the state of the cycle in which the frame leaves the buffer.
 
+The frame goes to the eligible member with the least fill that is neither
+congested nor occupied (lowest number on a tie), and ``RESTEERED`` counts it,
+when:
+
+* no member was selected (``T`` was 0),
+* the selected member is no longer eligible,
 * it is congested: its staging and trunk_tx FIFO hold more than ``CONGEST``
   beats, or
 * it is occupied: another stream's unfinished frame is committed to it.
+
+.. list-table:: Weight sum changing while a first word waits
+   :header-rows: 1
+
+   * - ``T`` at arrival
+     - ``T`` when it leaves
+     - Member
+     - ``RESTEERED``
+   * - 0
+     - above 0
+     - least fill, as above
+     - counts it
+   * - above 0
+     - 0
+     - the one selected at arrival, unless congested, occupied or no longer
+       eligible
+     - does not count it
 
 When every eligible member is occupied or congested, the frame waits until one
 is not. With four streams and four members a member is always free of other
@@ -507,7 +533,8 @@ signals it drives or qualifies are low.
        port_tx are ended with eof and error.
    * - ``rst_ring_n``
      - the ring node
-     - the ring passes nothing; registers keep their values.
+     - the ring passes nothing; registers keep their values. See Register
+       ring for packets that the reset cuts.
 
 Each two-clock FIFO is cleared on both sides when either of its domains is
 reset, and neither side uses it until both have left reset. Credits are
@@ -549,6 +576,25 @@ the data unchanged. Every other packet and symbol passes unchanged. Between
 packets ``frame`` must be low for at least one cycle, and for at least three
 cycles between a write and a following read addressed to this node; a read
 sent sooner is answered 0xE.
+
+The node leaves its reset at the second rising edge of ``clk_ring`` that
+samples ``rst_ring_n`` high, and samples symbols from the next edge on. A
+reset can cut a packet short but leaves no tail of one, so no node behind
+this one takes the rest of a packet for a new packet.
+
+.. list-table:: Packets at a ring reset
+   :header-rows: 1
+
+   * - Packet
+     - At ring_out
+   * - passing the node when ``rst_ring_n`` falls
+     - cut short: the symbols that had left form a short packet, and the
+       rest are lost
+   * - first symbol sampled before the node samples symbols again
+     - dropped whole, with the symbols that come after the reset
+   * - first symbol at the first edge at which the node samples symbols, or
+       later
+     - forwarded and served as usual
 
 A write takes effect in the core domain before the packet's last symbol leaves
 the node. A read returns the value of one core cycle. The status of a write is

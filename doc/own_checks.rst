@@ -275,10 +275,12 @@ R13 the default draw left seven survivors. Each one was applied to a copy
 of the RTL, in the one instance that the draw names, and the twelve bench
 runs were run on it. Two survivors showed gaps in the bench and now have cases
 that catch them. Three change nothing that a sequence at the ports can
-show, one needs a run far longer than the bench's, and one shows only in a
-case that the interface leaves open.
-With 21, 26, 90, 92 and 98 applied, a checksum of every output pin at every
-clock edge came out the same as on the clean RTL in all twelve runs.
+show, and one needs a run far longer than the bench's. The last one, 98,
+showed only in a case that the interface left open. The interface now
+states that case, and a case of the bench catches 98.
+On the bench of that time, with 21, 26, 90, 92 and 98 applied, a checksum of
+every output pin at every clock edge came out the same as on the clean RTL
+in all twelve runs.
 
 .. list-table:: Survivors of the default draw
    :header-rows: 1
@@ -319,7 +321,8 @@ clock edge came out the same as on the clean RTL in all twelve runs.
    * - 98
      - ``ingress_buffer.sv:106``, entry 2
      - the "no member" flag is loaded in every cycle
-     - left open by the interface
+     - caught by ``ring``: a frame that arrived at a weight sum of 0 goes to
+       member 0 and is not counted in ``RESTEERED``
 
 The cases added for them:
 
@@ -336,6 +339,19 @@ The cases added for them:
   cycle after its reset, because the reset value of the synchronizer reads
   as an echo. When the write side is still in reset it never sees that
   request, and the read side then waits for an echo forever.
+* ``ring`` ends its steering part with a weight sum case. A probe frame's
+  first word waits in the ingress buffer while the weight sum of the
+  eligible members goes from 0 to above 0, four times, and then from above
+  0 to 0, four times. Members 0 to 2 hold beats behind withheld trunk_tx
+  credits and are congested while ``CONGEST`` is 0, member 3 holds a
+  stalled frame, and each probe leaves when ``CONGEST`` rises. A probe that
+  arrived at a sum of 0 must go to the least-filled member and count in
+  ``RESTEERED``, and one that arrived at a sum above 0 must go to the
+  member selected at its arrival and not count. The probes have three words
+  on port stream 0, so their first words wait at each of the four places of
+  that stream's buffer. With mutant 98 the probe whose first word waits in
+  entry 2 goes to member 0 uncounted in the first four, and to the
+  least-filled member, counted, in the last four.
 
 Why the others stay:
 
@@ -366,20 +382,11 @@ Why the others stay:
   reset, and the credit count they restart is dropped, because
   ``port_rx_credit`` stays 0 until ``port_rx_ready`` has been high for a
   port cycle and ready rises only on an empty buffer.
-* 98. The flag marks a buffered first word for which no member could be
-  selected, because the weights of the eligible members add up to 0. The
-  mutant keeps entry 2's flag equal to the present selection instead of
-  the one made when the word arrived, so the two differ only if that sum
-  passes between 0 and non-zero while a first word waits in entry 2. With
-  a sum of 0 the interface's rule selects no member, and the interface
-  states neither where such a frame goes (the design sends it to the
-  eligible member with the least fill and counts it as re-steered) nor
-  whether the weights and eligibility are taken when the first word
-  arrives or when it leaves the buffer. The bench can judge the case once
-  the interface states both.
 
 A second draw with seed 7 reviewed the bench after these cases were in. It
-left ten survivors, of which eight showed gaps and now have cases.
+left ten survivors, of which eight showed gaps and now have cases. One more,
+18, showed only in a case that the interface left open. The interface now
+states it, and ``reset_ring`` catches 18.
 
 .. list-table:: Survivors of the draw with seed 7
    :header-rows: 1
@@ -402,7 +409,8 @@ left ten survivors, of which eight showed gaps and now have cases.
    * - 18
      - ``ring_node.sv:76``
      - the node is armed during the ring reset
-     - left open by the interface
+     - caught by ``reset_ring``: the tail of a packet cut by the release
+       leaves as a short packet
    * - 27
      - ``ingress_parser.sv:41``, lane 1
      - bit 5 of the XOR of the six address bytes stuck at 1
@@ -460,15 +468,13 @@ The cases added for them:
 * ``reset_trunk``: 24 short trunk resets under two-word frames on every
   trunk, so that the cuts fall on many different beats of a word (87 frames
   were cut). Each cut frame must end with one eof word with error.
+* ``reset_ring``: six ring resets, each released while a packet for
+  another node arrives, with none to five of its symbols sampled before the
+  node samples symbols again. The packet that starts at that edge must
+  leave whole and unchanged, and nothing of the others may leave.
 
 Why the others stay:
 
-* 18. The node drops the rest of a packet whose first symbol came during
-  its reset, so that no later node takes a tail for a packet. The mutant
-  arms the node during the reset, and such a tail leaves as a short packet.
-  The interface states that the ring passes nothing during the reset and
-  that every symbol passes with a delay of 8 cycles, but not what becomes
-  of a packet that the release cuts in two.
 * 99. ``trunk_rx_ready`` falls only when the FIFO's write side clears,
   which a reset of either domain causes, or while the core is in reset or
   sweeping, and a core reset clears the FIFO too. Nothing is written while
@@ -476,5 +482,7 @@ Why the others stay:
 
 On the final bench the default draw catches 28 of 30 and 17 of 20, and the
 draw with seed 7 catches 29 of 30 and 19 of 20. The run record "Mutants: a
-review draw with seed 7" has the report's lines.
+review draw with seed 7" has the report's lines. Both draws were run before
+the cases for 98 and 18 were added, so these figures count both as
+survivors.
 

@@ -45,8 +45,8 @@ the bench.
    * - 18
      - ``ring/ring_node.sv:76``
      - the node is armed during the ring reset
-     - no: the interface does not say what becomes of a packet that the
-       release cuts in two
+     - yes, once the interface stated what becomes of a packet that the
+       release cuts in two: now caught by ``reset_ring``
    * - 27
      - ``ingress/ingress_parser.sv:41``, lane 1
      - bit 5 of the XOR of the six address bytes stuck at 1
@@ -135,13 +135,45 @@ Both draws were run again on the final bench:
      - 29 of 30
      - 19 of 20
 
-The survivors left are 21, 26, 90, 92 and 98 of the default draw and 18 and
-99 of seed 7. The twelve runs now simulate 248 us in about 11 s together
-(192 us and 8 s before), and the longest, ``new_exchange``, is unchanged at
-53 us.
+The survivors left were 21, 26, 90, 92 and 98 of the default draw and 18
+and 99 of seed 7. The twelve runs then simulated 248 us in about 11 s
+together (192 us and 8 s before), and the longest, ``new_exchange``, was
+unchanged at 53 us.
+
+Since then the interface states the two cases that 98 and 18 change, and
+``ring`` and ``reset_ring`` catch them. Each mutant was applied to a copy of
+the RTL by a one-line edit, and the new case failed. With 18, each of the
+five packets cut by a release left its tail (5 symbols down to 1). With 98,
+both probes whose first word waited in entry 2 went astray:
+
+.. code-block:: text
+
+   18  reset_ring  ring: packet of 5 symbols left the node
+                   ring: a packet with 1 symbols ahead of the ring reset's release left 5 symbols
+   98  ring        weight sum: RESTEERED rose by 3 for four frames that arrived at a sum of 0, expected 4
+                   weight sum: RESTEERED rose by 1 for four frames that arrived at a sum above 0, expected 0
+                   weight sum: frame 163 (... 96 bytes) went to member 0, expected 2
+                   weight sum: frame 167 (... 96 bytes) went to member 0, expected 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated before
+     - Simulated now
+   * - ``ring``
+     - 16.2 us
+     - 22.0 us
+   * - ``reset_ring``
+     - 6.4 us
+     - 7.5 us
+   * - all twelve
+     - 248.9 us
+     - 255.9 us
 
 Not checked
 -----------
 
-* Mutants 98 and 18 wait for the interface to state the cases they change.
+* No draw has been run with the cases for 98 and 18, so the figures above
+  still count both as survivors.
 * The fault of the release loop above is open.

@@ -451,6 +451,7 @@ module amadora_rob_tb;
   longint        ingress_cut = 0;
   longint        ingress_resteered = 0;
   longint        trunk_frames [4];
+  int            ingress_member [int unsigned];
   int            ingress_latency_checks = 0;
   realtime       ingress_latency_worst = 0;
 
@@ -517,6 +518,7 @@ module amadora_rob_tb;
       ingress_cut++;
     ingress_delivered++;
     trunk_frames[t]++;
+    ingress_member[f.id] = t;
     ingress_pending.delete(f.id);
   endfunction
 
@@ -937,6 +939,7 @@ module amadora_rob_tb;
   bit [7:0]    ring_reply [$];
   bit [47:0]   ring_replies [$];
   int          ring_unserved = 0;
+  longint      ring_out_symbols = 0;
 
   initial
     for (int i = 0; i < 16; i++) begin
@@ -990,6 +993,7 @@ module amadora_rob_tb;
       end
     end
     if (ring_out_frame === 1'b1) begin
+      ring_out_symbols++;
       ring_reply.push_back(ring_out_data);
     end else if (ring_reply.size() > 0) begin
       if (ring_reply.size() == 6)
@@ -1516,6 +1520,100 @@ module amadora_rob_tb;
       end
     hash_probes_running = 0;
     wait_ns(400.0);
+  endtask
+
+  // A probe's first word waits in the ingress buffer while the weight sum of
+  // the eligible members passes between 0 and non-zero, and the probe leaves
+  // when CONGEST rises. Member 3 holds a stalled frame, so its FIFO stays
+  // full and no frame here counts as idle. Members 0 to 2 hold beats behind
+  // withheld credits, so they are congested while CONGEST is 0. The probes
+  // have three words on stream 0, so their first words wait at every place
+  // of the stream's buffer in turn.
+  function automatic bit [63:0] key_for_member(int member, bit [15:0] weights);
+    bit [63:0] key;
+    key = random_key();
+    while (select_member(exchange_hash(key[63:40], key[39:16], key[15:0]), weights, 4'hF) != member)
+      key = random_key();
+    return key;
+  endfunction
+
+  task automatic weight_sum_case();
+    int        fill [3];                  // beats held beyond the credits
+    fc_frame   probes [$];
+    int        expected [$];
+    bit [63:0] key;
+    fc_frame   f;
+    bit [31:0] resteered_before;
+    bit [31:0] resteered_after;
+
+    // members 0 to 2 congested, member 3 occupied
+    fill = '{20, 2, 4};
+    for (int t = 0; t < 4; t++)
+      fabric_hold_credit[t] = 1;
+    key = key_for_member(3, weights_shadow);
+    send_port(make_frame(key[63:40], key[39:16], key[15:0], 16'd0, 2176, 1'b1, 1'b0), 3);
+    wait_ns(200.0);
+    for (int m = 0; m < 3; m++) begin
+      key = key_for_member(m, weights_shadow);
+      send_port(make_frame(key[63:40], key[39:16], key[15:0], 16'd0, 8 * (64 + fill[m]), 1'b1, 1'b0), 1 + m % 2);
+    end
+    wait_ns(400.0);
+    ring_write(8'h03, 32'd0);
+
+    for (int zero_first = 1; zero_first >= 0; zero_first--) begin
+      read_counter(1, resteered_before);
+      for (int place = 0; place < 4; place++) begin
+        int least;
+        int member;
+        least = 0;
+        for (int m = 1; m < 3; m++)
+          if (fill[m] < fill[least])
+            least = m;
+
+        // A frame that arrived at a sum of 0 goes to the least-filled member.
+        // One that arrived at a non-zero sum keeps its member, here the
+        // fullest one with room.
+        member = least;
+        if (!zero_first) begin
+          member = -1;
+          for (int m = 0; m < 3; m++)
+            if (m != least && fill[m] + 12 <= 56 && (member < 0 || fill[m] > fill[member]))
+              member = m;
+          if (member < 0) begin
+            fail("weight sum: no member has room for another probe");
+            member = least;
+          end
+        end
+        ring_write(8'h02, zero_first ? 32'h0 : 32'h1111);
+        key = zero_first ? random_key() : key_for_member(member, 16'h1111);
+        f = make_frame(key[63:40], key[39:16], key[15:0], 16'(place), 96, 1'b1, 1'b0);
+        send_port(f, 0);
+        wait_ns(40.0);
+        if (!f.started)
+          fail($sformatf("weight sum: %s did not enter the block", f.name()));
+        ring_write(8'h02, zero_first ? 32'h1111 : 32'h0);
+        ring_write(8'h03, 32'd255);
+        ring_write(8'h03, 32'd0);
+        fill[member] += 12;
+        probes.push_back(f);
+        expected.push_back(member);
+      end
+      read_counter(1, resteered_after);
+      if (resteered_after - resteered_before != (zero_first ? 4 : 0))
+        fail($sformatf("weight sum: RESTEERED rose by %0d for four frames that arrived at a sum %s",
+                       resteered_after - resteered_before, zero_first ? "of 0, expected 4" : "above 0, expected 0"));
+    end
+
+    // every frame leaves once the credits come back
+    ring_write(8'h02, 32'h1111);
+    ring_write(8'h03, 32'd96);
+    for (int t = 0; t < 4; t++)
+      fabric_hold_credit[t] = 0;
+    drain(4000.0);
+    foreach (probes[i])
+      if (!ingress_member.exists(probes[i].id) || ingress_member[probes[i].id] != expected[i])
+        fail($sformatf("weight sum: %s went to member %0d, expected %0d", probes[i].name(),
+                       ingress_member.exists(probes[i].id) ? ingress_member[probes[i].id] : -1, expected[i]));
   endtask
 
   task automatic latency_probes();
@@ -2508,6 +2606,7 @@ module amadora_rob_tb;
     ring_write(8'h02, 32'h0000_1F11);
     hash_probes();
     ring_write(8'h02, 32'h0000_1111);
+    weight_sum_case();
 
     // packets for other nodes and other opcodes pass unchanged
     ring_access(4'h3, 4'h2, 8'h00, 32'hDEAD_BEEF, reply_opcode, reply_data);
@@ -2726,6 +2825,62 @@ module amadora_rob_tb;
       trunk_reset_sweep();
     if (domain == "port")
       neighbor_resets();
+    if (domain == "ring")
+      ring_release_cuts();
+  endtask
+
+  // Packets cut by the release of the ring reset. The node takes symbols
+  // again from the third clk_ring edge after rst_ring_n rises. A packet with
+  // one to five symbols ahead of that edge must leave nothing, and one that
+  // starts at that edge must pass whole.
+  task automatic ring_release_cuts();
+    bit [7:0]  symbols [6];
+    bit [47:0] packet;
+    longint    symbols_before;
+    longint    symbols_start;
+    symbols_start = ring_out_symbols;
+    symbols = '{8'h32, 8'h01, 8'h5A, 8'hC3, 8'h0F, 8'hF0};
+    packet = {symbols[0], symbols[1], symbols[2], symbols[3], symbols[4], symbols[5]};
+    for (int lead = 0; lead < 6; lead++) begin
+      @(posedge clk_ring);
+      #(drive_delay);
+      rst_ring_n = 0;
+      ring_reset_ns = $realtime;
+      ring_check_on = 0;
+      ring_check_from = ring_cycle + 1000;
+      repeat (4)
+        @(posedge clk_ring);
+      symbols_before = ring_out_symbols;
+      ring_replies.delete();
+
+      // symbol i is sampled at edge 3 + i, and rst_ring_n rises 1 ns after edge lead
+      for (int edge_number = 0; edge_number < 30; edge_number++) begin
+        @(posedge clk_ring);
+        if (edge_number == lead) begin
+          rst_ring_n <= #1.0 1'b1;
+          ring_check_on <= #1.0 1'b1;
+        end
+        if (edge_number >= 2 && edge_number < 8) begin
+          ring_in_frame <= #(drive_delay) 1'b1;
+          ring_in_data <= #(drive_delay) symbols[edge_number - 2];
+        end else begin
+          ring_in_frame <= #(drive_delay) 1'b0;
+          ring_in_data <= #(drive_delay) 8'h00;
+        end
+      end
+
+      if (lead == 0 && (ring_out_symbols - symbols_before != 6 || ring_replies.size() != 1
+                        || ring_replies[0] != packet))
+        fail($sformatf("ring: a packet that began in the first cycle after the ring reset left as %0d symbols",
+                       ring_out_symbols - symbols_before));
+      if (lead > 0 && ring_out_symbols != symbols_before)
+        fail($sformatf("ring: a packet with %0d symbols ahead of the ring reset's release left %0d symbols",
+                       lead, ring_out_symbols - symbols_before));
+    end
+    $display("ring reset releases: %0d symbols left the node for 6 packets, 6 expected",
+             ring_out_symbols - symbols_start);
+    ring_check_from = ring_cycle + 8;
+    ring_expect(8'h00, 32'hFFFFFFFF, 32'h524F4201);
   endtask
 
   // The neighbor on the port side resets under egress traffic, with
