@@ -57,11 +57,11 @@ $(STAMPS)/2_floorplan: $(STAMPS)/1_synth FORCE
 $(STAMPS)/3_place: $(STAMPS)/2_floorplan FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
 $(STAMPS)/4_cts: $(STAMPS)/3_place FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl flow/scan.tcl)
+	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl flow/scan.tcl flow/clock_queries.tcl)
 $(STAMPS)/5_route: $(STAMPS)/4_cts FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl)
 $(STAMPS)/6_eco: $(STAMPS)/5_route FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl)
+	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl flow/scan.tcl flow/clock_queries.tcl)
 $(STAMPS)/6_final: $(STAMPS)/6_eco FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/finish.tcl)
 
