@@ -186,7 +186,6 @@ proc trim_cost {early} {
 proc trim_macro_buffers {} {
   global hang_buffers macro_clock_buffer_sizes db
   set changed 0
-  set misses {}
   foreach entry $hang_buffers {
     lassign $entry buffer pin means
     set original [[$buffer getMaster] getName]
@@ -206,7 +205,6 @@ proc trim_macro_buffers {} {
     if {$best ne $original} {
       incr changed
     }
-    lappend misses [format "%.1f" [expr {$best_cost / 1000.0}]]
   }
   return $changed
 }

@@ -51,8 +51,11 @@ def main():
         print("cells without layout: " + " ".join(sorted(missing)), file=sys.stderr)
         return 1
 
+    # No time stamps, so that a rebuild gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
     layout.cleanup()
-    layout.write(args.output)
+    layout.write(args.output, options)
     print(f"{args.output}: top {top.name}, {len(list(top.each_child_cell()))} cell kinds")
     return 0
 
