@@ -241,10 +241,13 @@ showed the fault.
      - The specification derives the windows from the macros' hold windows,
        the hold-buffer budget and the skew limit (registers within 25 ps,
        macros 10 to 30 ps early, every sink of ``scan_clk`` against the
-       mean of all four trees). R13 meets the register window; the macro
-       window and ``scan_clk`` skew stay open, because levelling on the
-       placement estimate did not hold once routed (R14 to R16).
-     - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R16
+       mean of all four trees). Levelling on the placement estimate did
+       not hold once routed (R14 to R16), so the ECO stage trims the macro
+       buffers and the shift levelling on the routed wires. R17 meets the
+       skew limit in every domain at every corner (``scan_clk`` 52.1 ps at
+       SS) and the register window. The macro window stays open for 14 of
+       the 45 core macro pins at FF, whose taps are too late.
+     - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R17
    * - F2
      - Every chain started where placement put it, up to 560 um from its
        scan pin, so the functional timing of ``scan_in`` rested on a zero

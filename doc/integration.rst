@@ -21,7 +21,7 @@ Clocks
   mode; the functional constraints set them by case analysis.
 
 The block's insertion delay is the mean rising arrival at its registers
-behind the clock pin. We measured it on R13 with ``scripts/clock_tree.py``,
+behind the clock pin. We measured it on R17 with ``scripts/clock_tree.py``,
 at nominal delays on the flow's own extraction:
 
 .. list-table:: Insertion delay, mean over the registers (ps)
@@ -32,28 +32,28 @@ at nominal delays on the flow's own extraction:
      - TT
      - FF
    * - ``clk_core``
-     - 315.5
-     - 241.2
-     - 201.3
+     - 315.1
+     - 240.9
+     - 201.0
    * - ``clk_port``
-     - 314.2
-     - 243.1
+     - 314.3
+     - 243.2
      - 204.2
    * - ``clk_trunk``
-     - 275.4
-     - 214.7
-     - 182.3
+     - 272.4
+     - 212.5
+     - 180.4
    * - ``clk_ring``
-     - 211.7
+     - 211.6
      - 164.2
-     - 139.0
+     - 138.9
    * - ``scan_clk``
-     - 335.8
-     - 257.0
-     - 213.8
+     - 337.1
+     - 258.1
+     - 214.7
 
-Inside the block ``clk_port`` is level with ``clk_core`` (-1.2, 1.9 and
-2.9 ps at SS, TT and FF). An offset between the two at the pins adds to the
+Inside the block ``clk_port`` is level with ``clk_core`` (-0.7, 2.3 and
+3.2 ps at SS, TT and FF). An offset between the two at the pins adds to the
 paths between them. At FF the block has 17.7 ps of hold slack from
 ``clk_port`` to ``clk_core`` and 28.9 ps from ``clk_core`` to ``clk_port``
 (sign-off on R13), so ``clk_core`` may reach its pin at most 17.7 ps after
@@ -158,7 +158,7 @@ each in the order ``clk_trunk``, ``clk_core``, ``clk_ring``, ``clk_core``,
 through an AND with ``scan_en``. A lockup latch (a DLL cell, open while its
 clock is low) on the launching clock sits at each of the four changes of
 domain in a chain, 64 in all. The kit's scan flops drive only QN, so a chain
-of odd length inverts. The lengths below are those of R13
+of odd length inverts. The lengths below are those of R13 and R17
 (``scan_chains.txt`` in the build folder).
 
 .. list-table::

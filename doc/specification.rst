@@ -703,6 +703,17 @@ window's centre (R13: 8 to 34 ps on ``clk_core``, mean 25 ps). Aiming at
 20 ps put them up to 44 ps late on the estimate and 6 ps late routed
 (runs R14 and R15).
 
+The ECO stage then trims the tree on the routed and extracted wires, before
+the hold repair. Each hang buffer takes the size that puts its pin 12 to
+28 ps early at SS and at FF, and each clock mux's scan input moves to the
+``scan_clk`` net that levels its tree with the core tree at both corners.
+In R17 that took ``scan_clk`` from 79.4 to 52.1 ps of skew at SS and the
+trunk FIFOs' pins from 28 to 40 ps early to 11 to 26 ps. The offset is
+made of buffer delay and shrinks to about half from SS to FF, so a pin
+inside the window at every corner must come 20 to 30 ps early at SS. 14 of
+the 45 core macro pins hang on taps too late for that and lie under 10 ps
+at FF (R17).
+
 Power
 -----
 

@@ -215,3 +215,15 @@ stands beside this table.
      - 19,382
      - 62%
      - 4.00%
+   * - R17
+     - ef45e5d
+     - final, GDS
+     - 109,904
+     - +45.1
+     - 0
+     - +6.9 (both modes, FF)
+     - 0
+     - 0
+     - 19,323
+     - 62%
+     - 3.40%

@@ -177,9 +177,22 @@ both probes whose first word waited in entry 2 went astray:
      - 248.9 us
      - 255.9 us
 
+The draw with seed 7 then ran again on the bench with these cases (commit
+ef45e5d, 1,076 s at four jobs):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1076 s
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   note: survivor 99 (control): rtl/trunk/trunk_rx_link.sv:66: 'w_free == 7'(TRUNK_RX_CREDITS)' stuck at 1,
+         in the logic of g_trunk[3].u_member.u_rx_link.ready_next
+
+Mutant 18 is now caught, and 99 is left, which no sequence at the ports can
+show (own checks notes). The default draw on this bench is in the release
+run's record.
+
 Not checked
 -----------
 
-* No draw has been run with the cases for 98 and 18, so the figures above
-  still count both as survivors.
 * The fault of the release loop above is open.
