@@ -54,12 +54,12 @@ at nominal delays on the flow's own extraction:
 
 Inside the block ``clk_port`` is level with ``clk_core`` (-0.7, 2.3 and
 3.2 ps at SS, TT and FF). An offset between the two at the pins adds to the
-paths between them. At FF the block has 17.7 ps of hold slack from
-``clk_port`` to ``clk_core`` and 28.9 ps from ``clk_core`` to ``clk_port``
-(sign-off on R13), so ``clk_core`` may reach its pin at most 17.7 ps after
-``clk_port``, and ``clk_port`` at most 28.9 ps after ``clk_core``, less the
-chip's own uncertainty. Setup leaves more room (81.9 ps from ``clk_core`` to
-``clk_port`` at SS).
+paths between them. At FF the block has 17.6 ps of hold slack from
+``clk_port`` to ``clk_core`` and 30.9 ps from ``clk_core`` to ``clk_port``
+(sign-off's parasitics of R17, hold report sessions), so ``clk_core`` may
+reach its pin at most 17.6 ps after ``clk_port``, and ``clk_port`` at most
+30.9 ps after ``clk_core``, less the chip's own uncertainty. Setup leaves
+more room (81.9 ps from ``clk_core`` to ``clk_port`` at SS on R13).
 
 Resets
 ------
@@ -146,7 +146,7 @@ Power
   them.
 * The static IR drop limit of 2% per rail is the block's share; the chip's
   own drop down to the bumps adds to it. The block reads 1.40% on VDD and
-  1.31% on VSS at the workload's 300 mW (run R13). Most of that power is the
+  1.31% on VSS at the workload's 300 mW (run R17). Most of that power is the
   SRAMs', from their typical-only views, so both figures are estimates.
 
 Scan
@@ -200,9 +200,9 @@ of odd length inverts. The lengths below are those of R13 and R17
      - ``scan_clk`` on every tree
 
 Shift runs at 100 MHz. Every data pin is then a tester pin on ``scan_clk``
-with the budget of the table above. On R13 the sign-off reads 6,636 ps of
-setup slack at SS and 16.0 ps of hold slack at FF from ``scan_in``, 6,594 ps
-and 112 ps to ``scan_out``, and 4,528 ps and 6.9 ps inside. Capture, with
+with the budget of the table above. On R17 the sign-off reads 6,649 ps of
+setup slack at SS and 13.8 ps of hold slack at FF from ``scan_in``, 6,599 ps
+and 111 ps to ``scan_out``, and 4,509 ps and 6.9 ps inside. Capture, with
 ``test_mode`` at 1 and ``scan_en`` at 0, has no constraints of its own and
 was not timed.
 
@@ -254,6 +254,7 @@ nothing sourced, and hold no reference to the block's internal pins.
 top that wires its ports straight through, applies the hand-off budgets, and
 compares port slack and each clock's minimum period with the block's own
 flat timing on the sign-off's parasitics, at SS and FF. It fails on a
-difference over 5 ps or a missing figure. On R13 the largest difference is
-3.7 ps (run record *Hand-off views and their check*). Figures of paths
+difference over 5 ps or a missing figure. On R17 the largest port
+difference is 3.4 ps and the largest minimum-period difference 4.7 ps (run
+record *Hand-off views and their check on R13 and R17*). Figures of paths
 through the SRAMs rest on their typical-only views and are estimates.

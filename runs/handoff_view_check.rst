@@ -1,12 +1,12 @@
-Hand-off views and their check on R13
-=====================================
+Hand-off views and their check on R13 and R17
+=============================================
 
 R13 (commit fa7bf18, the layout in ``build/amadora_rob``) is the first layout
 handed off with ``make handoff`` and read back with ``make view_check``. Both
 ran with ``HANDOFF_DIR`` and ``CHECK_DIR`` in a scratch folder, so the build
 folder and its stamps were left as they were, on four threads. The hand-off
-took 3 min 41 s and the check 4 min 31 s. The release layout will be checked
-again with the same two targets.
+took 3 min 41 s and the check 4 min 31 s. The release layout, R17, was
+checked again with the same two targets (On R17, below).
 
 The check puts the LEF and one corner's Liberty view under a top whose only
 instance is the block, with every port wired straight to a top port. It
@@ -238,6 +238,30 @@ not show the fault, but every minimum period in it is the SS one:
    clk_ring ff: the view's minimum period 810.8 ps against the block's 434.1
    clk_trunk ff: the view's minimum period 680.7 ps against the block's 385.0
    FAIL
+
+On R17
+------
+
+The release layout R17 was handed off and checked again with the same two
+targets, on the parasitics of its whole sign-off, at four threads (hand-off
+3 min 38 s, check 5 min 50 s). The check passes. Its largest differences
+are these, in ps:
+
+.. code-block:: text
+
+   group    dir check          views      block     diff   flat_sdc
+   port_rx  in  hold_ss         98.5       95.9      2.6       95.9
+   ring     in  setup_ff      2842.8     2846.2     -3.4     2846.5
+   ring     out setup_ss      2918.3     2920.1     -1.8     2918.3
+   trunk    out setup_ss       178.5      179.8     -1.3      178.7
+   clock     corner      views      block     diff
+   clk_core  ss          745.4      742.2      3.2
+   clk_trunk ff          377.4      382.1     -4.7
+   PASS
+
+Every other port group and check lies within 1 ps, as on R13. The trunk
+clock's minimum period at FF is the largest difference on both layouts
+(-4.7 ps), inside the 5 ps tolerance.
 
 Not checked
 -----------
