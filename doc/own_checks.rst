@@ -287,7 +287,8 @@ runs were run on it. Two survivors showed gaps in the bench and now have cases
 that catch them. Three change nothing that a sequence at the ports can
 show, and one needs a run far longer than the bench's. The last one, 98,
 showed only in a case that the interface left open. The interface now
-states that case, and a case of the bench catches 98.
+states that case, and a case of the bench catches 98. With it, the default
+draw catches 28 of 30 and 18 of 20, and 21, 26, 90 and 92 are left.
 On the bench of that time, with 21, 26, 90, 92 and 98 applied, a checksum of
 every output pin at every clock edge came out the same as on the clean RTL
 in all twelve runs.
@@ -330,7 +331,8 @@ in all twelve runs.
      - not visible at the ports
    * - 98
      - ``ingress_buffer.sv:106``, entry 2
-     - the "no member" flag is loaded in every cycle
+     - the "no member" flag takes the lane 1 selection at every write to the
+       buffer
      - caught by ``ring``: a frame that arrived at a weight sum of 0 goes to
        member 0 and is not counted in ``RESTEERED``
 
@@ -359,9 +361,13 @@ The cases added for them:
   ``RESTEERED``, and one that arrived at a sum above 0 must go to the
   member selected at its arrival and not count. The probes have three words
   on port stream 0, so their first words wait at each of the four places of
-  that stream's buffer. With mutant 98 the probe whose first word waits in
-  entry 2 goes to member 0 uncounted in the first four, and to the
-  least-filled member, counted, in the last four.
+  that stream's buffer. The port is held after a probe's first port cycle
+  and its last word is written after the change. Mutant 98 loads the flag
+  only in a cycle that writes the buffer, and no other stream can write
+  while the probes wait, so without that word the case missed it. With
+  mutant 98 the probe whose first word waits in entry 2 goes to member 0
+  uncounted in the first four, and to the least-filled member, counted, in
+  the last four.
 
 Why the others stay:
 

@@ -149,8 +149,17 @@ unchanged at 53 us.
 Since then the interface states the two cases that 98 and 18 change, and
 ``ring`` and ``reset_ring`` catch them. Each mutant was applied to a copy of
 the RTL by a one-line edit, and the new case failed. With 18, each of the
-five packets cut by a release left its tail (5 symbols down to 1). With 98,
-both probes whose first word waited in entry 2 went astray:
+five packets cut by a release left its tail (5 symbols down to 1).
+
+The first edit for 98 loaded the flag of entry 2 in every cycle. As the
+sign-off reads the RTL, the stuck select sits inside the write enable's
+multiplexer, so the mutant loads the flag only in a cycle that writes the
+buffer. That mutant passed the first version of the case and survived the
+default draw, because nothing was written to the buffer while the probes
+waited. The case now holds the port after a probe's first port cycle and
+lets its last word in after the weight sum has changed. With 98 in the
+sign-off's form, in the simulator and in Verilator, both probes whose first
+word waited in entry 2 went astray:
 
 .. code-block:: text
 
@@ -169,13 +178,13 @@ both probes whose first word waited in entry 2 went astray:
      - Simulated now
    * - ``ring``
      - 16.2 us
-     - 22.0 us
+     - 21.8 us
    * - ``reset_ring``
      - 6.4 us
      - 7.5 us
    * - all twelve
      - 248.9 us
-     - 255.9 us
+     - 255.6 us
 
 The draw with seed 7 then ran again on the bench with these cases (commit
 ef45e5d, 1,076 s at four jobs):
@@ -191,6 +200,18 @@ ef45e5d, 1,076 s at four jobs):
 Mutant 18 is now caught, and 99 is left, which no sequence at the ports can
 show (own checks notes). The default draw on this bench is in the release
 run's record.
+
+With the last word of each probe held until after the weight change, the
+default draw caught 98 in ``ring`` and left 21, 26, 90 and 92 (1,160 s at
+four jobs):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1160 s
+   all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   98,control,caught,test=ring,"rtl/ingress/ingress_buffer.sv:106: bit 2 of 'entry_none[write_entry] <= select1_none'
+     stuck at 1 as the condition of 'entry_none[write_entry] <= select1_none', ... (Yosys's $bwmux, pin S, bit 2 of 16)"
 
 Not checked
 -----------

@@ -1587,11 +1587,21 @@ module amadora_rob_tb;
         ring_write(8'h02, zero_first ? 32'h0 : 32'h1111);
         key = zero_first ? random_key() : key_for_member(member, 16'h1111);
         f = make_frame(key[63:40], key[39:16], key[15:0], 16'(place), 96, 1'b1, 1'b0);
+
+        // The port is held after the probe's first port cycle and its last
+        // word goes in after the change, so that the buffer takes a write
+        // while the first word waits.
         send_port(f, 0);
-        wait_ns(40.0);
+        for (int wait_step = 0; wait_step < 400 && !f.started; wait_step++)
+          wait_ns(0.1);
+        port_enable = 0;
         if (!f.started)
           fail($sformatf("weight sum: %s did not enter the block", f.name()));
         ring_write(8'h02, zero_first ? 32'h1111 : 32'h0);
+        port_enable = 1;
+        wait_ns(20.0);
+        if (!f.accepted)
+          fail($sformatf("weight sum: %s was not taken whole", f.name()));
         ring_write(8'h03, 32'd255);
         ring_write(8'h03, 32'd0);
         fill[member] += 12;
