@@ -501,7 +501,9 @@ Why the others stay:
   ready is low, so the FIFO is empty whenever ready can rise.
 
 With the cases for 98 and 18 in, the draw with seed 7 catches 30 of 30 and
-19 of 20 (99 is left), and the default draw's figures are those of the
-release run. The run record "Mutants: a review draw with seed 7" has the
-report's lines.
+19 of 20 (99 is left). The release run's bench had the first form of the
+weight-sum case, which the exact mutant 98 survives, and its default draw
+caught 28 of 30 and 17 of 20. With the probes' last word held at the port,
+the default draw catches 28 of 30 and 18 of 20 (21, 26, 90 and 92 are left).
+The run record "Mutants: a review draw with seed 7" has the report's lines.
 
