@@ -148,3 +148,7 @@ Not checked
 * The scan pins are where R13 put them (559.9 um from chain 0's first
   flop), since moving them changes the placement. With the trim on the
   routed wires, that change is the next run to try.
+* The trim's walk over the ``scan_clk`` nets repeats the one in the clock
+  tree stage (``flow/cts.tcl``). Serving both from
+  ``flow/clock_queries.tcl`` changes the tree stage's input, so it waits for
+  the next run.
