@@ -197,14 +197,32 @@ break too, which the sign-off does not judge:
    * - seed 12
      - 156
      - 0 (144,173)
-     - not finished
+     - 0 (144,191)
 
-Binned by their centres on the 37 by 21 grid of windows, the three draws
-on R13 covered about 326 of the die's 777 windows. On R17 the default draw
-and seed 11 cover 261 distinct windows. Seed 11 took 66 min at three jobs
-beside the release run; seed 12 started later and had run its deck on 89 of
-its 156 windows when this work was handed in, so it has no verdict. The
-other 516 windows of R17 were never checked by the deck.
+Seed 11 took 66 min at three jobs beside the release run. Seed 12 on R17
+did not finish in the session that started it; it ran again from the start
+on commit e5c63c1 (the same layout) and passed in 66 min, also at three
+jobs beside the release run. Its note counts the unjudged markers in 16
+rules, where the other draws name 14.
+
+``scripts/drc_windows.py`` bins each clip that a draw leaves in its drc
+folder on the die's 37 by 21 grid of windows, by the centre of its power
+straps (M7 across, M6 up), and fails on a folder without clips or a clip
+without straps. On R17:
+
+.. code-block:: text
+
+   $ python3 scripts/drc_windows.py default=build/signoff/amadora_rob/drc \
+       seed11=build/signoff/drc_seed11/drc seed12=build/signoff/drc_seed12/drc
+   default: 156 clips, 156 distinct windows, 156 not drawn by the runs before
+   seed11: 156 clips, 156 distinct windows, 105 not drawn by the runs before
+   seed12: 156 clips, 156 distinct windows, 72 not drawn by the runs before
+   union: 333 of 777 windows; 444 never drawn
+
+The three draws checked 333 of R17's 777 windows with no violation; the
+other 444 windows were never checked by the deck. On R13 the same three
+draws covered about 326 windows, by the same binning in an earlier,
+uncommitted form of the script.
 
 Hand-off
 --------
@@ -221,7 +239,6 @@ Not done
 --------
 
 * The release run has no verdict (Release run, above).
-* The DRC draw with seed 12 on R17 did not finish.
 * The local CI run stopped in the flow step to leave memory to the
   sign-offs, so its later steps did not run on this commit.
 * The whole sign-off and the release run judged the bench of their
