@@ -1,6 +1,18 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
+# TRIALS
+# Two changes tried on R17's routed database, each off unless its variable is
+# 1 in the environment, so that the flow builds the release layout by
+# default: ECO_SCAN_PINS moves the scan pins over their chain ends, and
+# ECO_MACRO_TAPS feeds late macro clock buffers from further up their trees
+# (run record "R18 trials in the ECO stage").
+proc trial_enabled {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) eq "1"}]
+}
+set eco_scan_pins [trial_enabled ECO_SCAN_PINS]
+set eco_macro_taps [trial_enabled ECO_MACRO_TAPS]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -107,6 +119,236 @@ proc repair_round {name} {
   return 1
 }
 
+source $flow_dir/scan.tcl
+
+# SCAN PINS OVER THE CHAIN ENDS
+# The scan pins were placed on the north edge before the chains existed, so a
+# chain could start or end across the die from its pin. Each scan_in and
+# scan_out pin moves along the north edge to the free track nearest above its
+# chain's end, outside the clock pins' span and 4 um from the corners as the
+# floorplan's pin placement keeps them. The repeaters of the old way go, and
+# the repair rounds below buffer the new one; nothing else moves, so the
+# placement and the clock trees stay as they are. Only the nets of the moved
+# pins and cells are routed again.
+proc scan_path_cells {port} {
+  set cells {}
+  set net [port_net $port]
+  if {[string match scan_in* $port]} {
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "" || [llength [$net getITerms]] != 1} {
+        return [list $cells [lindex [scan_loads_through_buffers $net] 0]]
+      }
+      lappend cells $next
+      set net [[$next findITerm Y] getNet]
+    }
+  }
+  while {1} {
+    set driver [net_driver $net]
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [list $cells $driver]
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc move_scan_pins {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top [$die yMax]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set clock_span [expr {10 * [$block getDbUnitsPerMicron]}]
+  set corner_avoidance [expr {4 * [$block getDbUnitsPerMicron]}]
+  set ports {}
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  # Tracks taken by the other pins on the north edge
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $ports [$bterm getName]] >= 0} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == $top} {
+          lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set nets {}
+  set moved 0
+  set farthest 0.0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set pitch [$layer getPitch]
+    lassign [scan_path_cells $port] cells end
+    lassign [[$end getInst] getLocation] end_x end_y
+    set grid [lsort -integer [[$block findTrackGrid $layer] getGridX]]
+    # The free track nearest above the chain's end, two pitches from any other pin
+    set best ""
+    foreach x $grid {
+      if {abs($x - $middle) <= $clock_span || $x < [$die xMin] + $corner_avoidance || $x > [$die xMax] - $corner_avoidance} {
+        continue
+      }
+      set free 1
+      foreach other $taken {
+        if {abs($x - $other) < 2 * $pitch} {
+          set free 0
+          break
+        }
+      }
+      if {$free && ($best eq "" || abs($x - $end_x) < abs($best - $end_x))} {
+        set best $x
+      }
+    }
+    lappend taken $best
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$best - $width / 2}] [expr {$top - $height}] [expr {$best - $width / 2 + $width}] $top
+    $bpin setPlacementStatus PLACED
+    set net [$bterm getNet]
+    lappend nets $net
+    # The repeaters of the old way are taken out, but for the cell at the
+    # port, which every port keeps, and, where the inverters taken out would
+    # be odd in number, the one nearest the chain; the repair rounds buffer
+    # the new way. The port's cell stands at the pin and the inverter at the
+    # chain's end.
+    set flow [expr {[string match scan_in* $port] ? $cells : [lreverse $cells]}]
+    set port_cell [lindex $cells 0]
+    set removed {}
+    set inverters 0
+    foreach cell $flow {
+      if {![$cell isDoNotTouch] && $cell ne $port_cell} {
+        lappend removed $cell
+        if {[string match INV* [[$cell getMaster] getName]]} {
+          incr inverters
+        }
+      }
+    }
+    if {$inverters % 2} {
+      for {set index [expr {[string match scan_in* $port] ? [llength $removed] - 1 : 0}]} {$index >= 0 && $index < [llength $removed]} {incr index [expr {[string match scan_in* $port] ? -1 : 1}]} {
+        if {[string match INV* [[[lindex $removed $index] getMaster] getName]]} {
+          set parity [lindex $removed $index]
+          set removed [lreplace $removed $index $index]
+          $parity setLocation $end_x $end_y
+          break
+        }
+      }
+    }
+    set old_nets {}
+    foreach cell $removed {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend old_nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $cell
+    }
+    set kept {}
+    foreach cell $flow {
+      if {[lsearch -exact $removed $cell] < 0} {
+        lappend kept $cell
+      }
+    }
+    foreach cell $kept {
+      if {[$cell isDoNotTouch] || $cell eq $port_cell} {
+        set touch [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        $cell setLocation $best [expr {$top - 2 * $height}]
+        $cell setDoNotTouch $touch
+      }
+    }
+    # The kept cells are joined in their order from the source to the sink.
+    if {[string match scan_in* $port]} {
+      set previous $net
+      set sink $end
+    } else {
+      set previous [$end getNet]
+      set sink ""
+    }
+    lappend nets $previous
+    set index 0
+    foreach cell $kept {
+      set input [$cell findITerm A]
+      if {[$input getNet] ne $previous} {
+        $input disconnect
+        $input connect $previous
+      }
+      set output [$cell findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        set new [odb::dbNet_create $block "scan_pin_net_[$bterm getId]_$index"]
+        $output connect $new
+      }
+      set previous [$output getNet]
+      lappend nets $previous
+      incr index
+    }
+    if {$sink ne ""} {
+      if {[$sink getNet] ne $previous} {
+        $sink disconnect
+        $sink connect $previous
+      }
+    } elseif {$previous ne $net} {
+      set driver [expr {[llength $kept] ? [[lindex $kept end] findITerm Y] : $end}]
+      set old [$driver getNet]
+      $driver disconnect
+      $driver connect $net
+      lappend old_nets $old
+    }
+    lappend nets $previous
+    foreach old [lsort -unique $old_nets] {
+      if {[$old getITermCount] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+      } else {
+        lappend nets $old
+      }
+    }
+    set reach [expr {(abs($best - $end_x) + abs($top - $end_y)) / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $reach)}]
+    incr moved
+  }
+  # Nets are gathered as objects; those destroyed on the way are passed over.
+  set names {}
+  foreach net $nets {
+    if {![catch {$net getName} name]} {
+      lappend names $name
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "scan pins: %d moved over their chain ends, longest pin-to-chain distance %.1f um" $moved $farthest]
+}
+
+if {$eco_scan_pins} {
+  remove_fillers
+  global_route -start_incremental
+  move_scan_pins
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $reports/6_eco_scan_pins_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
+  filler_placement $filler_cells
+  global_connect
+  use_extraction 6_eco_scan_pins
+}
+
 # CLOCK TRIM
 # The macro clock buffers and the scan_clk taps of the clock muxes were chosen
 # on the placement estimate, which reads the short branches of the tree up to
@@ -121,6 +363,7 @@ source $flow_dir/clock_queries.tcl
 set trim_corners {ss ff}
 set macro_window_low 12.0               ;# 10 to 30 ps early, 2 ps kept for the sign-off's extraction
 set macro_window_high 28.0
+set trim_tap_reach 140.0                ;# a late pin's upper tap: R17's late pins hang 44 to 58 um from their net's driver
 
 proc tree_root {net} {
   while {1} {
@@ -207,6 +450,121 @@ proc trim_macro_buffers {} {
     }
   }
   return $changed
+}
+
+# A pin that no size puts inside the window because it comes late is fed from
+# a net one or two buffers further up its tree, whose driver stands within
+# the tap reach of the hang buffer. The move is judged on a prediction: the
+# pin gains what the hang buffer's input gains, which is read as the arrival
+# at the input of the upper net's sink nearest to the hang buffer plus the
+# clock wire estimate for the rest of the way. The sizes are chosen again on
+# the routed wires once the moved inputs are routed.
+proc upper_taps {buffer} {
+  global trim_tap_reach hang_wire_delay trim_corners
+  set taps {}
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  while {[llength $taps] < 2} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [net_driver $net]
+    if {$upper eq ""} {
+      break
+    }
+    lassign [[$upper getInst] getLocation] x y
+    if {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0 > $trim_tap_reach} {
+      break
+    }
+    set nearest ""
+    set nearest_distance 1e30
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $iterm
+      }
+    }
+    set gains {}
+    foreach corner $trim_corners {
+      lappend gains [expr {[iterm_arrival $input $corner] - [iterm_arrival $nearest $corner] - $hang_wire_delay * $nearest_distance}]
+    }
+    lappend taps [list $net $gains]
+  }
+  return $taps
+}
+
+proc cost_miss {cost} {
+  return [expr {int($cost / 1000.0)}]
+}
+
+proc plan_macro_moves {} {
+  global hang_buffers macro_clock_buffer_sizes db
+  set moves {}
+  foreach entry $hang_buffers {
+    lassign $entry buffer pin means
+    set original [[$buffer getMaster] getName]
+    set early_by_size {}
+    unset_dont_touch [get_cells [$buffer getName]]
+    foreach master $macro_clock_buffer_sizes {
+      $buffer swapMaster [$db findMaster $master]
+      dict set early_by_size $master [pin_early $pin $means]
+    }
+    $buffer swapMaster [$db findMaster $original]
+    set_dont_touch [get_cells [$buffer getName]]
+    set best_cost [trim_cost [dict get $early_by_size $original]]
+    set best_net ""
+    set best_master $original
+    dict for {master early} $early_by_size {
+      set best_cost [expr {min($best_cost, [trim_cost $early])}]
+    }
+    if {$best_cost < 1000.0} {
+      continue
+    }
+    foreach tap [upper_taps $buffer] {
+      lassign $tap net gains
+      dict for {master early} $early_by_size {
+        set predicted {}
+        foreach value $early gain $gains {
+          lappend predicted [expr {$value + $gain}]
+        }
+        set cost [trim_cost $predicted]
+        if {$cost < $best_cost - 1000.0} {
+          set best_cost $cost
+          set best_net $net
+          set best_master $master
+        }
+      }
+    }
+    if {$best_net ne ""} {
+      lappend moves [list $buffer $best_net $best_master]
+    }
+  }
+  return $moves
+}
+
+# The moves are made after every arrival has been read, since a net that
+# changes loses its extracted parasitics.
+proc apply_macro_moves {moves} {
+  global db
+  foreach move $moves {
+    lassign $move buffer net master
+    set input [$buffer findITerm A]
+    puts [format "clock trim: %s moves from %s to %s as %s" [$buffer getName] [[$input getNet] getName] [$net getName] $master]
+    unset_dont_touch [get_cells [$buffer getName]]
+    $input disconnect
+    $input connect $net
+    $buffer swapMaster [$db findMaster $master]
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  return [llength $moves]
 }
 
 proc macro_early_range {} {
@@ -322,14 +680,31 @@ puts "clock trim before: shift trees against the core tree: [shift_report]"
 remove_fillers
 global_route -start_incremental
 set resized [trim_macro_buffers]
+set moves [expr {$eco_macro_taps ? [plan_macro_moves] : {}}]
 set moved [level_shift_trees]
-puts "clock trim: $resized macro buffers resized, $moved scan inputs moved"
+set tapped [apply_macro_moves $moves]
+puts "clock trim: $resized macro buffers resized, $tapped fed from further up, $moved scan inputs moved"
 detailed_placement
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/6_eco_trim_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
 filler_placement $filler_cells
 global_connect
 use_extraction 6_eco_trim
+if {$tapped} {
+  # The moved buffers were sized on a prediction: all are sized again on the
+  # routed wires.
+  puts "clock trim first pass: macros early [macro_early_range]"
+  remove_fillers
+  global_route -start_incremental
+  set resized [trim_macro_buffers]
+  puts "clock trim second pass: $resized macro buffers resized"
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $reports/6_eco_trim2_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
+  filler_placement $filler_cells
+  global_connect
+  use_extraction 6_eco_trim2
+}
 puts "clock trim after: macros early [macro_early_range]"
 puts "clock trim after: shift trees against the core tree: [shift_report]"
 report_stage 6_eco_trim
