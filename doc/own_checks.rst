@@ -163,7 +163,7 @@ own chain list.
      - PASS
    * - Scan pin reach
      - 559.9 um from ``scan_in[0]`` to its chain's first flop (limit
-       262.2 um)
+       262.2 um); 203.0 um on trial S3, not signed off
      - FAIL
    * - Release burst on the RTL
      - count 2 of new exchange 8 starts 26.6 us after its predecessor
@@ -501,9 +501,11 @@ Why the others stay:
   ready is low, so the FIFO is empty whenever ready can rise.
 
 With the cases for 98 and 18 in, the draw with seed 7 catches 30 of 30 and
-19 of 20 (99 is left). The release run's bench had the first form of the
-weight-sum case, which the exact mutant 98 survives, and its default draw
-caught 28 of 30 and 17 of 20. With the probes' last word held at the port,
-the default draw catches 28 of 30 and 18 of 20 (21, 26, 90 and 92 are left).
+19 of 20 (99 is left). The bench of the record run (commit ef45e5d) had the
+first form of the weight-sum case, which the exact mutant 98 survives, and
+its default draw caught 28 of 30 and 17 of 20. With the probes' last word
+held at the port, the default draw catches 28 of 30 and 18 of 20 (21, 26, 90
+and 92 are left), in ``--only mutants`` and in the release run on commit
+e5c63c1.
 The run record "Mutants: a review draw with seed 7" has the report's lines.
 

@@ -1,11 +1,17 @@
 Release 1.0 on R17
 ==================
 
-The release layout is R17 (flow commit ef45e5d): R13's flow up to routing,
+Release 1.0 is commit e5c63c1: the release run passed on it (Release run,
+below). The release layout is R17 (flow commit ef45e5d): R13's flow up to routing,
 which it reproduces byte for byte, and the clock trim on the routed wires in
 the ECO stage (run record "R17: clock trim on the routed wires"). Commit
 a15841a drops an unused list from the trim and writes the GDS without time
 stamps; its final database equals R17's.
+
+.. image:: pictures/r17_final.png
+   :width: 480
+
+R17's final layout, coloured by unit (``make picture``).
 
 Rebuilds
 --------
@@ -116,54 +122,61 @@ of 30 and 18 of 20 (``--only mutants``, 1,160 s).
 Release run
 -----------
 
-The release run started on commit efa80ee, with R17's record committed, at
-eight jobs:
+A first start on the commit before the record was stopped after 17
+minutes, since its record check would have compared R17 with R13's figures
+(setup moved by 6.4%, over the 2% it allows). A second start, on commit
+efa80ee, had passed 23 checks with none failed when the session that
+started it ended, in the audit of the port constraints, so it gave no
+verdict.
+
+The third start ran on commit e5c63c1, the head of the repository then,
+from a clean clone beside the project with its build folder linked to
+R17's build, at eight jobs:
 
 .. code-block:: sh
 
    signoff run signoff/amadora_rob.toml --release -j 8 --out build/signoff/release
 
-A first start on the commit before the record was stopped after 17
-minutes, since its record check would have compared R17 with R13's figures
-(setup moved by 6.4%, over the 2% it allows). When this work was handed in,
-the second start had run for 1 h 45 min and passed these checks, with
-none failed:
+It ended after 2 h 10 min, beside the DRC draw with seed 12 and the R18
+trials (run record "R18 trials in the ECO stage"):
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 52 s
-   PASS  structure    7 of 7 items passed, 61 s
-   PASS  equiv        6 of 6 items passed, 620 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 712 s
-   PASS  grid         7 of 7 items passed, 836 s
-   PASS  bench        19 of 19 items passed, 1326 s
-   PASS  lvs          7 of 7 items passed, 1507 s
-   PASS  crossings    10 of 10 items passed, 1570 s
-   PASS  coverage     3 of 3 items passed, 2763 s
-   PASS  electrical   13 of 13 items passed, 3432 s
-   PASS  parasitics   3 of 3 items passed, 3440 s
-   PASS  corners      11 of 11 items passed, 3452 s
-   PASS  slack        45 of 45 items passed, 3453 s
-   PASS  macros       19 of 19 items passed, 3551 s
-   PASS  power        7 of 7 items passed, 4265 s
-   PASS  rtl          7 of 7 items passed, 4450 s
-   PASS  routing      5 of 5 items passed, 4814 s
-   PASS  gatesim      24 of 24 items passed, 4833 s
-   PASS  ir           2 of 2 items passed, 4936 s
-   PASS  drc          3 of 3 items passed, 6080 s
-   PASS  mutants      2 of 2 items passed, 6256 s
+   PASS  equiv        6 of 6 items passed, 792 s
+   PASS  bench        19 of 19 items passed, 907 s
+   PASS  coverage     3 of 3 items passed, 2183 s
+   PASS  electrical   13 of 13 items passed, 2882 s
+   PASS  slack        45 of 45 items passed, 2902 s
+   PASS  lvs          7 of 7 items passed, 2987 s
+   PASS  gatesim      24 of 24 items passed, 3768 s
+   PASS  ir           2 of 2 items passed, 4173 s
+   PASS  drc          3 of 3 items passed, 5887 s
+   PASS  mutants      2 of 2 items passed, 5950 s
+   PASS  exceptions   3 of 3 items passed, 7820 s
+   PASS  constrained  19 of 19 items passed, 7822 s
+   PASS  clocks       16 of 16 items passed, 7822 s
+   PASS  sdc          26 of 26 items passed, 7825 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS amadora_rob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-It was then in the audit of the port constraints at SS, the step that took
-most of the whole sign-off's time: 1,712 ports in func mode, each timed
-before and after, at about 20 a minute. A run does not outlive the session
-that started it, so the release has no verdict, and the run must be
-repeated from the start on the release commit. On the whole sign-off the same checks ran
-to PASS on the same layout and constraints.
+Its report (``report.json``) reads ``release: true``, with the inputs that
+it judged: ``6_final.def`` sha256 bbf0c5e46c9dde85 and ``6_final.gds``
+086db07b00685f84, R17's. Its figures equal the whole sign-off's on R17
+(setup +48.5 ps at SS; hold +21.6, +10.7 and +6.9 ps at SS, TT and FF in
+both modes; IR drop 1.3977%; 98.939% of lines and 97.46% of branches),
+and its record check found all 21 figures within their bounds of
+``runs/signoff.csv``. The one figure that moved is the mutant score: this
+commit's bench catches 28 of 30 and 18 of 20 in control logic (93.3% and
+90%), where the record run's bench caught 17 of 20, since the case for
+mutant 98 came after it.
+
+The release bars apply to the sign-off command's own items, and none was
+open. The project's own rows in ``signoff/pending`` (macro clock offset,
+scan pin reach, release burst) are outside its keys: the own checks still
+fail on them, so the design is not signed off by the project's definition
+(README, Closed and open).
 
 DRC beyond the drawn windows
 ----------------------------
@@ -238,10 +251,9 @@ of 5 ps (run record "Hand-off views and their check on R13 and R17").
 Not done
 --------
 
-* The release run has no verdict (Release run, above).
 * The local CI run stopped in the flow step to leave memory to the
-  sign-offs, so its later steps did not run on this commit.
-* The whole sign-off and the release run judged the bench of their
-  commits. The bench of the final commit, which catches mutant 98, was run
-  by the sign-off's ``design``, ``bench``, ``coverage`` and ``mutants``
-  checks alone.
+  sign-offs, so its later steps did not run on a local clone. The CI
+  service's own run on commit e5c63c1 passed, in 6,211 s.
+* The whole sign-off with ``--record`` judged the bench of commit ef45e5d,
+  which caught 17 of 20 control mutants; the release run judged the bench
+  of e5c63c1, which catches mutant 98 too.
