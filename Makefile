@@ -7,8 +7,10 @@ STAMPS := $(BUILD)/stamps
 THREADS ?= 8
 WINDOW_DEPTH ?= 48
 # Trials of the ECO stage, off in the release layout (run record "R18 trials
-# in the ECO stage"); a build with either on belongs in a build folder of its
-# own.
+# in the ECO stage"). A build with either on belongs in a build folder of its
+# own, and every make command there must name the same values: the ECO
+# stage's stamp holds them, so a command without them, a check included,
+# builds the release layout again in that folder.
 ECO_SCAN_PINS ?= 0
 ECO_MACRO_TAPS ?= 0
 ECO_TRIALS := ECO_SCAN_PINS=$(ECO_SCAN_PINS) ECO_MACRO_TAPS=$(ECO_MACRO_TAPS)

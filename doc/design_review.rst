@@ -246,8 +246,15 @@ showed the fault.
        buffers and the shift levelling on the routed wires. R17 meets the
        skew limit in every domain at every corner (``scan_clk`` 52.1 ps at
        SS) and the register window. The macro window stays open for 14 of
-       the 45 core macro pins at FF, whose taps are too late.
+       the 45 core macro pins at FF, whose taps are too late. Feeding their
+       buffers from higher tree levels in the ECO stage (trials T1 to T3)
+       brought the pins under 10 ps at FF down to 4 at best, but put two
+       pins over 30 ps at SS: the late pins carry a wire delay that does
+       not scale with the corner, from the SRAM block that has no tree
+       leaf near it. Open; the next change is a leaf of their own at the
+       tree step.
      - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R17
+       and the R18 trials
    * - F2
      - Every chain started where placement put it, up to 560 um from its
        scan pin, so the functional timing of ``scan_in`` rested on a zero
@@ -255,9 +262,13 @@ showed the fault.
      - low
      - Not adopted: chains from north to south with each scan pin moved
        over its chain's end reach 202 um, but moved the placement, and the
-       clock trees came out with more skew. Open, with the zero input delay
-       kept and its reason written in the constraints.
-     - ``make check_scan_pins``; runs R14 to R16
+       clock trees came out with more skew. Moving only the pins on the
+       routed database, with the old repeaters taken out
+       (``ECO_SCAN_PINS=1``, trial S3), reaches 203.0 um with R17's
+       placement, trees and slack; it has not been through the sign-off,
+       so the release layout keeps the old pins. Open, with the zero input
+       delay kept and its reason written in the constraints.
+     - ``make check_scan_pins``; runs R14 to R16 and the R18 trials
    * - F3
      - The placed-cell estimate of 76,000 was out of reach at any accepted
        depth: the units outside the window hold about 29,000 registers.

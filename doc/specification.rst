@@ -630,9 +630,12 @@ north pins before the chains exist, so a chain can start far from its pin:
 100 MHz. Chains that run from north to south, with each scan pin moved over
 its chain's end once the chains are stitched, bring the longest route to
 about 202 um (runs R14 to R16), but the change moves the placement, and the
-clock trees of those runs came out with more skew. It stays open with the
-floorplan check's limit of 262.2 um, the core's height plus the wider of
-the two pin bands.
+clock trees of those runs came out with more skew. Moving only the pins,
+on the routed database, over their chain ends (trial S3 of run record "R18
+trials in the ECO stage") brings it to 203.0 um and leaves the placement and
+the trees as they were; that layout has not been signed off, so the release
+layout keeps the old pins. It stays open with the floorplan check's limit
+of 262.2 um, the core's height plus the wider of the two pin bands.
 
 Clock trees and hold
 --------------------

@@ -227,3 +227,87 @@ stands beside this table.
      - 19,323
      - 62%
      - 3.40%
+   * - T1
+     - working copy on e5c63c1, not committed (T2 with the 70 um reach)
+     - ECO on R17, final
+     - 109,995
+     - +46.7
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - 19,329
+     - 62%
+     - 3.43%
+   * - T2
+     - working copy on e5c63c1; its code is ECO_MACRO_TAPS of 3cc815d
+     - ECO on R17, final
+     - 109,975
+     - +46.7
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - 19,326
+     - 62%
+     - 3.43%
+   * - T3
+     - working copy on e5c63c1, not committed (T2 moving fewer pins)
+     - ECO on R17, final
+     - 110,019
+     - +46.7
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - 19,330
+     - 62%
+     - 3.44%
+   * - S1
+     - working copy on e5c63c1, not committed
+     - ECO on R17, final
+     - 109,877
+     - +1.9
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - 19,322
+     - 62%
+     - 3.39%
+   * - S2
+     - working copy on e5c63c1, not committed
+     - ECO on R17, final
+     - 109,950
+     - +45.0
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - 19,323
+     - 62%
+     - 3.43%
+   * - S3
+     - working copy on e5c63c1; its code is ECO_SCAN_PINS of 3cc815d
+     - ECO on R17, final
+     - 109,955
+     - +45.1
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - 19,324
+     - 62%
+     - 3.43%
+   * - C
+     - 3cc815d, ECO_SCAN_PINS=1 ECO_MACRO_TAPS=1
+     - ECO on R17, final
+     - 109,966
+     - +45.9
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - 19,323
+     - 62%
+     - 3.44%
