@@ -265,8 +265,9 @@ showed the fault.
        clock trees came out with more skew. Moving only the pins on the
        routed database, with the old repeaters taken out
        (``ECO_SCAN_PINS=1``, trial S3), reaches 203.0 um with R17's
-       placement, trees and slack; it has not been through the sign-off,
-       so the release layout keeps the old pins. Open, with the zero input
+       placement, trees and slack, and passes the whole sign-off; it is
+       not adopted in release 1.0, so the release layout keeps the old
+       pins. Open, with the zero input
        delay kept and its reason written in the constraints.
      - ``make check_scan_pins``; runs R14 to R16 and the R18 trials
    * - F3

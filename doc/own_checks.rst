@@ -163,7 +163,7 @@ own chain list.
      - PASS
    * - Scan pin reach
      - 559.9 um from ``scan_in[0]`` to its chain's first flop (limit
-       262.2 um); 203.0 um on trial S3, not signed off
+       262.2 um); 203.0 um on trial S3, not adopted in release 1.0
      - FAIL
    * - Release burst on the RTL
      - count 2 of new exchange 8 starts 26.6 us after its predecessor

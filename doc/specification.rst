@@ -633,7 +633,8 @@ about 202 um (runs R14 to R16), but the change moves the placement, and the
 clock trees of those runs came out with more skew. Moving only the pins,
 on the routed database, over their chain ends (trial S3 of run record "R18
 trials in the ECO stage") brings it to 203.0 um and leaves the placement and
-the trees as they were; that layout has not been signed off, so the release
+the trees as they were; that layout passes the whole sign-off but is not
+adopted in release 1.0, so the release
 layout keeps the old pins. It stays open with the floorplan check's limit
 of 262.2 um, the core's height plus the wider of the two pin bands.
 

@@ -249,11 +249,58 @@ threads. ``6_final.def`` came out with sha256 bbf0c5e46c9dde85, as R17's,
 and the final netlist, final SPEF and ECO SPEF equal R17's byte for byte, so
 the release layout still builds from the head of the repository.
 
+Whole sign-off of S3
+--------------------
+
+S3 was built again from a clean clone of commit 23970a3 with
+``make flow THREADS=8 ECO_SCAN_PINS=1 ECO_MACRO_TAPS=0`` on R17's routed
+database (``6_final.def`` sha256 30d0748dd243c652, S3's), and the whole
+sign-off ran on it with ``--record`` from that clone, beside the project so
+that the lock was compared, at eight jobs, in 1 h 56 min beside the local CI
+run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 594 s
+   PASS  lvs          7 of 7 items passed, 1208 s
+   PASS  bench        19 of 19 items passed, 1350 s
+   PASS  coverage     3 of 3 items passed, 1648 s
+   PASS  electrical   13 of 13 items passed, 2326 s
+   PASS  slack        45 of 45 items passed, 2334 s
+   PASS  ir           2 of 2 items passed, 4122 s
+   PASS  drc          3 of 3 items passed, 4748 s
+   PASS  mutants      2 of 2 items passed, 4871 s
+   PASS  exceptions   3 of 3 items passed, 6945 s
+   PASS  clocks       16 of 16 items passed, 6947 s
+   PASS  sdc          26 of 26 items passed, 6948 s
+   SIGNOFF PASS amadora_rob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +48.9 ps (R17 +48.5), hold +21.6, +10.7 and +6.9 ps at SS,
+TT and FF in both modes as R17, IR drop 1.3977% as R17, 109,955 placed
+cells, and the moved scan ports pass ``electrical`` with the cells kept at
+them. The record that the run wrote differs from ``runs/signoff.csv``
+(R17) in four of its 19 figures, each well within the 2% that the record
+check allows:
+
+.. code-block:: text
+
+   cell_area_um2     19323.3  -> 19323.5
+   power_mw          299.796  -> 299.794
+   setup_slack_ns    0.048467 -> 0.048934
+   wire_length_um    1.15722e+06 -> 1.1556e+06
+
+That record stays in the clone: the release layout is R17, and
+``runs/signoff.csv`` keeps R17's figures until S3 is adopted.
+
 What follows
 ------------
 
-S3 is the candidate for the next layout: it closes the scan pin reach and
-leaves everything else as R17. Adopting it means turning ``ECO_SCAN_PINS``
-on by default, a whole sign-off with ``--record`` and a release run. The
-macro clock pins need the tree-step change above; T2 is not adopted, since
-its pins over 30 ps at SS trade one miss for another.
+S3 is the candidate for the next layout: it closes the scan pin reach,
+passes the whole sign-off, and leaves everything else as R17. Adopting it
+means turning ``ECO_SCAN_PINS`` on by default, recording its figures (the
+four lines above) and a release run; the release run takes about two hours
+on this machine and was not started, since a run does not outlive the
+session that starts it. The macro clock pins need the tree-step change
+above; T2 is not adopted, since its pins over 30 ps at SS trade one miss
+for another.

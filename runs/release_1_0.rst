@@ -251,9 +251,13 @@ of 5 ps (run record "Hand-off views and their check on R13 and R17").
 Not done
 --------
 
-* The local CI run stopped in the flow step to leave memory to the
-  sign-offs, so its later steps did not run on a local clone. The CI
-  service's own run on commit e5c63c1 passed, in 6,211 s.
+* The local CI run of the previous session stopped in the flow step to
+  leave memory to the sign-offs. The CI service's own run on commit e5c63c1
+  passed, in 6,211 s. A later local run, on commit d37e4dd with an empty
+  home and no build folder, passed all steps in 1 h 29 min (9 passed, 0
+  failed, scan_pin_reach and release_burst open as listed), and its flow
+  built R17's ``6_final.def`` again (sha256 bbf0c5e46c9dde85): the clean
+  rebuild of the head gives the release layout and the README's figures.
 * The whole sign-off with ``--record`` judged the bench of commit ef45e5d,
   which caught 17 of 20 control mutants; the release run judged the bench
   of e5c63c1, which catches mutant 98 too.
