@@ -281,9 +281,9 @@ showed the fault.
 Findings from the bench
 -----------------------
 
-These faults of the RTL came from bench cases written after the mutation
-check. The RTL is frozen for this release, so each stays open with a case
-that shows it.
+These faults came from bench cases written after the mutation check.
+Release 1.0 and its layout R17 were built from the RTL before the fix of T1,
+so they keep the broadcast queue of eight.
 
 .. list-table::
    :header-rows: 1
@@ -302,17 +302,15 @@ that shows it.
        against ordering rule 6 of the interface. No frame is lost or
        reordered.
      - medium
-     - Open. The queue can never hold more than WINDOW_DEPTH + 10
-       requests: the port output ends at most one frame every two cycles,
-       the loop serves one request every two cycles, and the requests
-       that the port cannot pay for at once belong to window entries, of
-       which there are WINDOW_DEPTH. A queue of WINDOW_DEPTH + 16 entries
-       without a full state passes the bench (+2,473 registers and +6,792
-       synthesized cells, about 116,000 placed). Back-pressure on the
-       trunks' cut-through when the queue nears full would keep it at
-       about 16 entries, at some throughput in bursts. Either is a change
-       of the RTL and of every layout after it.
-     - ``make check_release_burst`` (fails), listed in ``signoff/pending``
+     - Fixed in the RTL after release 1.0. At most WINDOW_DEPTH + 13
+       requests can wait (*Amadora-ROB specification*, section Broadcast
+       queue), so the queue now has 2^ceil(log2(WINDOW_DEPTH + 16))
+       entries, 64 at WINDOW_DEPTH 48. Synthesis (``make synth``) grows by
+       2,473 registers and 6,205 cells to 95,468 cells. No layout of this
+       RTL has been run.
+     - ``make check_release_burst`` (passes, peak fill 9 of 64); the
+       broadcast queue probe fails any run of ``make check_latency`` or
+       ``make check_release_burst`` that drops a request
    * - T2
      - The protocol model keeps one pending broadcast for each exchange and
        never loses one (decision D10), while the RTL queues every request
@@ -320,5 +318,6 @@ that shows it.
        not show T1.
      - low
      - Open. A model of the RTL's queue, with its depth, would show T1 and
-       prove the fix of T1 at the model's sizes.
+       prove its fix at the model's sizes. The fix rests on the bound
+       derived in the specification and on the bench.
      - ``doc/models.rst``, decision D10

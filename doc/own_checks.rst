@@ -29,6 +29,9 @@ clock reaches all end in ``FAIL``.
    * - Latency in core cycles at the block's registers, on the RTL
      - ``tb/latency_probes.sv``
      - ``check_latency``
+   * - No broadcast request dropped by the release loop, on the RTL
+     - ``tb/release_probe.sv``
+     - ``check_latency``, ``check_release_burst``
    * - Hold tables for the hand-off
      - ``scripts/hold_report.py``, ``scripts/hold_report.tcl``
      - ``hold_report``
@@ -36,7 +39,7 @@ clock reaches all end in ``FAIL``.
      - ``scripts/view_check.py``, ``scripts/view_check.tcl``
      - ``view_check``
    * - Release of held frames under a burst of broadcast requests, on the
-       RTL (fails on this RTL, design review T1)
+       RTL (design review T1)
      - ``tb/amadora_rob_tb.sv`` with ``+release_burst``
      - ``check_release_burst``
 
@@ -133,8 +136,10 @@ figure that the floorplan check holds the placed design to.
 Results on the current layout
 -----------------------------
 
-These figures are from run R17, the layout of the last commit, read with its
-own chain list.
+The layout figures are from run R17, read with its own chain list. R17 was
+built from the RTL before the fix of design review T1, and no layout of the
+present RTL has been run. The rows marked "on the RTL" are from the present
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +164,17 @@ own chain list.
      - PASS
    * - Latency count on the RTL
      - ingress worst 7 core cycles (limit 8), in-order egress worst 12
-       (limit 12), over every bench run
+       (limit 12), over every bench run; broadcast queue peak 2 of 64, no
+       request dropped
      - PASS
    * - Scan pin reach
      - 559.9 um from ``scan_in[0]`` to its chain's first flop (limit
        262.2 um); 203.0 um on trial S3, not adopted in release 1.0
      - FAIL
    * - Release burst on the RTL
-     - count 2 of new exchange 8 starts 26.6 us after its predecessor
-       ended, at its timeout (limit 2 us)
-     - FAIL
+     - every held frame starts within 2 us of its predecessor's end;
+       broadcast queue peak 9 of 64, no request dropped
+     - PASS
 
 .. list-table::
    :header-rows: 1
@@ -253,10 +259,18 @@ Clock trees
   120``) pass, so the verdict follows the limits.
 
 Release burst
-  It fails on the present RTL. On a copy of the RTL whose release loop
-  queue has WINDOW_DEPTH + 16 entries and no full state, the same run
-  passes, with every held frame started within 2 us of its predecessor's
-  end.
+  On the RTL of release 1.0, with a broadcast queue of eight, the run
+  fails. The broadcast queue probe reports the dropped request first, and
+  the testbench then finds the held frames of new exchange 8 late:
+
+  .. code-block:: text
+
+     ERROR: tb/release_probe.sv:29: release loop: broadcast request of a cut-through end dropped at core cycle 26281, queue full at 8 entries
+     BENCH FAIL at 48936.713 ns [window_full]: window holes together: count 2 of new exchange 8 started 26563.1 ns after count 1 ended, past the 2000 ns that its release allows (timeout 26143 ns)
+     release loop: broadcast queue peak 8 of 8 entries, 1 requests dropped
+
+  With the queue of 64 the same run passes, and the probe reports a peak
+  of 9 entries and no request dropped.
 
 Cell shares
   ``tests/cases/cell_shares_over.def`` is a small placed design with two hold
@@ -479,8 +493,8 @@ The cases added for them:
   arrive on all four trunks at once, with ``STOPS`` unchanged.
   With ``+release_burst`` the twelve count-1 frames that release the
   refilled exchanges also arrive back to back, and every held frame must
-  start within 2 us of its predecessor's end. That variant fails on this
-  RTL and is kept as ``make check_release_burst``.
+  start within 2 us of its predecessor's end. That variant runs as
+  ``make check_release_burst``.
 * ``reset_port``: the neighbor resets 16 times under egress traffic, with
   ``port_tx_ready`` low for one to four port cycles. Words that it samples
   before its ready has risen are dropped, and every later word must belong
@@ -506,6 +520,8 @@ first form of the weight-sum case, which the exact mutant 98 survives, and
 its default draw caught 28 of 30 and 17 of 20. With the probes' last word
 held at the port, the default draw catches 28 of 30 and 18 of 20 (21, 26, 90
 and 92 are left), in ``--only mutants`` and in the release run on commit
-e5c63c1.
+e5c63c1. The RTL with the broadcast queue of 64 gives the same draw and
+score. Only mutant 8 moves, from bit 3 of the queue's fill count to bit 5
+of the wider one, and ``timeout`` still catches it.
 The run record "Mutants: a review draw with seed 7" has the report's lines.
 

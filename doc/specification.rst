@@ -102,6 +102,38 @@ The release loop is fixed at two core cycles, broadcast and compare in the
 first and select and start in the second, because a minimum frame is two
 words and stream 4 reads one word per cycle.
 
+Broadcast queue
+---------------
+
+A held frame is released by a broadcast of its exchange and count. The flight
+tracker asks for one when a cut-through frame with a held successor ends at
+the port output, and the decision asks for one when it queues a frame on
+stream 4. Each can ask once a cycle. The requests wait in a queue in the
+release loop, which starts a broadcast every two cycles, either from the
+queue or as a chain after a release. A request that finds the queue full is
+dropped, and its held frame then waits for the timeout (design review T1), so
+the queue is sized never to fill.
+
+We count over any span of *n* cycles in which the queue is never empty. The
+loop starts at least floor(*n*/2) broadcasts in it, and each takes a request
+or follows a chain.
+
+* The port output moves one word a cycle and a frame has at least two words.
+  Five frames can be open when the span starts, one a stream, so at most
+  floor(*n*/2) + 3 frames end in it. Each tracker request is one of these
+  ends on a cut-through stream.
+* Each chain and each request of the decision puts one frame on the release
+  queue, and that frame later ends on stream 4, where it counts against the
+  same ends. A frame that has not ended yet holds its window entry until its
+  read starts (WINDOW_DEPTH entries), then stands in the flight tracker's
+  list of eight. The tracker's requests lag the port output by three cycles,
+  which lets two more frames end on stream 4 uncounted.
+
+The queue therefore holds at most 3 + WINDOW_DEPTH + 8 + 2 = WINDOW_DEPTH + 13
+requests. It has 2^ceil(log2(WINDOW_DEPTH + 16)) entries, a power of two
+because its pointers wrap, which is 64 at WINDOW_DEPTH 48. The release-burst
+case of the testbench fills it to 9.
+
 Memories
 --------
 
@@ -162,6 +194,11 @@ the first estimate (see the runs record R01). The trade is a shorter reorder
 window: 48 frames can wait out of order before a trunk stops, and a full
 window stops only the trunk whose next frame needs an entry.
 
+The broadcast queue grows in steps, because its depth is the power of two
+at or above WINDOW_DEPTH + 16. It has 64 entries up to WINDOW_DEPTH 48, 128
+up to 112 and 256 up to 160. Each queue entry costs about 121 synthesized
+cells with its clock gates, so the step above 48 adds about 7,700 cells.
+
 Size
 ----
 
@@ -172,6 +209,16 @@ and 45 macros, and the layout places 109,167 cells. These measured figures
 are the plan. The units outside the window hold 28,844 registers, most of
 them 256-bit words that the function needs and the first estimate left out.
 The design is neither padded nor cut toward the estimate.
+
+The fix of design review T1 raises the release loop's broadcast queue from
+8 to 64 entries of 44 bits (slot, tag and count). Synthesis of that RTL at
+WINDOW_DEPTH 48 (``make synth``), counted by the same script, gives 95,468
+standard cells and 34,023 registers. The release loop grows from 6,142 to
+12,596 cells and from 997 to 3,470 registers, and the clock gates from 2,696
+to 3,032 cells. The other units come to 585 cells fewer, none of them by
+more than 5%. The synthesized cell area rises from 40,910 to 42,168 um2,
+about 1.7 points of the core's utilization. No layout of this RTL has been
+run.
 
 The figures below come from the synthesized netlist and the final layout of
 run R13, built from commit fa7bf18. Synthesis of commit 7ba7c6c gives the

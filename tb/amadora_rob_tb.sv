@@ -2046,9 +2046,9 @@ module amadora_rob_tb;
     timeout_every_entry();
     window_holes(0);
 
-    // The release loop drops a broadcast request when its queue of eight is
-    // full, so this case fails on the present RTL. It runs only with
-    // +release_burst (make check_release_burst), as a listed miss.
+    // Twelve count 1 frames ending back to back overflowed the release
+    // loop's first broadcast queue of eight. The case runs only with
+    // +release_burst (make check_release_burst).
     if ($test$plusargs("release_burst"))
       window_holes(1);
 

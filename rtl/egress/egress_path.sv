@@ -414,8 +414,12 @@ module egress_path
   logic          rel_error;
   logic          rel_ready;
 
+  // The broadcast queue must hold every request that can wait, at most
+  // WINDOW_DEPTH + 13, because a dropped one leaves its frame to the timeout.
+  // Its pointers wrap, so the depth is a power of two.
   release_loop #(
-    .DEPTH(WINDOW_DEPTH)
+    .DEPTH   (WINDOW_DEPTH),
+    .BC_DEPTH(2 ** $clog2(WINDOW_DEPTH + 16))
   ) u_release (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),

@@ -1,7 +1,7 @@
 // Count broadcast, release selection and release queue of the reorder window.
 module release_loop #(
   parameter int DEPTH    = 128,
-  parameter int BC_DEPTH = 8
+  parameter int BC_DEPTH = 2 ** $clog2(DEPTH + 16)
 ) (
   input  logic               clk_core,
   input  logic               rst_core_n,
@@ -71,8 +71,9 @@ module release_loop #(
   localparam int RQ_BITS = $clog2(DEPTH);
 
   // BROADCAST QUEUE
-  // A request that finds the queue full is dropped, and the frame that
-  // waits for it is released by its timeout instead.
+  // BC_DEPTH must be at least DEPTH + 13, the most requests that can wait.
+  // A request that finds the queue full is dropped, and the frame behind it
+  // then waits for its timeout.
   logic [9:0]       bq_slot  [BC_DEPTH];
   logic [17:0]      bq_tag   [BC_DEPTH];
   logic [15:0]      bq_count [BC_DEPTH];
