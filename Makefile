@@ -6,14 +6,14 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 THREADS ?= 8
 WINDOW_DEPTH ?= 48
-# Trials of the ECO stage, off in the release layout (run record "R18 trials
-# in the ECO stage"). A build with either on belongs in a build folder of its
-# own, and every make command there must name the same values: the ECO
-# stage's stamp holds them, so a command without them, a check included,
-# builds the release layout again in that folder.
-ECO_SCAN_PINS ?= 0
-ECO_MACRO_TAPS ?= 0
-ECO_TRIALS := ECO_SCAN_PINS=$(ECO_SCAN_PINS) ECO_MACRO_TAPS=$(ECO_MACRO_TAPS)
+# Steps of the ECO stage that can be turned off: scan pins moved over their
+# chain ends, and macro clock buffers fed from further up their trees (run
+# records "R18 trials in the ECO stage" and "R19 and R20"). The ECO stage's
+# stamp holds the values, so a build with either at 0 belongs in a build
+# folder of its own, and every make command there must name the same values.
+ECO_SCAN_PINS ?= 1
+ECO_MACRO_TAPS ?= 1
+ECO_STEPS := ECO_SCAN_PINS=$(ECO_SCAN_PINS) ECO_MACRO_TAPS=$(ECO_MACRO_TAPS)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SDC_FUNC := constraints/func.sdc
@@ -69,7 +69,7 @@ $(STAMPS)/4_cts: $(STAMPS)/3_place FORCE
 $(STAMPS)/5_route: $(STAMPS)/4_cts FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl)
 $(STAMPS)/6_eco: $(STAMPS)/5_route FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl flow/scan.tcl flow/clock_queries.tcl,$(ECO_TRIALS))
+	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl flow/scan.tcl flow/clock_queries.tcl,$(ECO_STEPS))
 $(STAMPS)/6_final: $(STAMPS)/6_eco FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/finish.tcl)
 
@@ -91,7 +91,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route $(BUILD)/4_cts.odb
 	$(call run_pnr,flow/route.tcl,$(BUILD)/4_cts.odb,$(LOGS)/5_route.log)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/6_eco $(BUILD)/5_route.odb
-	$(call run_pnr,flow/eco.tcl,$(BUILD)/5_route.odb,$(LOGS)/6_eco.log,$(ECO_TRIALS))
+	$(call run_pnr,flow/eco.tcl,$(BUILD)/5_route.odb,$(LOGS)/6_eco.log,$(ECO_STEPS))
 
 $(BUILD)/6_final.def: $(STAMPS)/6_final $(BUILD)/6_eco.odb
 	$(call run_pnr,flow/finish.tcl,$(BUILD)/6_eco.odb,$(LOGS)/6_final.log)

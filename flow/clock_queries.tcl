@@ -71,3 +71,36 @@ proc clock_mux_input {port} {
     set net [[$inst findITerm Y] getNet]
   }
 }
+
+# The scan_clk nets down to the clock muxes, each with the arrival at its
+# driver in each scene named, and each clock mux's scan input with the
+# registers of its tree.
+proc scan_clock_taps {scenes} {
+  set scan_nets {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [net_driver $net]
+    set arrivals {}
+    foreach scene $scenes {
+      lappend arrivals [expr {$driver eq "" ? 0.0 : [iterm_arrival $driver $scene]}]
+    }
+    lappend scan_nets [list $net $arrivals]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  set inputs {}
+  foreach entry $scan_nets {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        dict set inputs [$inst getName] [list $iterm [lindex [tree_leaves [[$inst findITerm Y] getNet]] 1]]
+      }
+    }
+  }
+  return [list $scan_nets $inputs]
+}

@@ -80,29 +80,7 @@ set_dont_touch [get_cells -quiet tree_delay*]
 # fast corner leave them apart. Each mux's scan input moves to the scan_clk
 # net that brings its registers nearest the core tree's at the fast corner,
 # where the tester inputs and the paths between trees need hold.
-set scan_nets {}
-set nets [list [[$block findBTerm scan_clk] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set driver [net_driver $net]
-  lappend scan_nets [list $net [expr {$driver eq "" ? 0.0 : [iterm_arrival $driver shift_ff]}]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-}
-set scan_inputs {}
-foreach entry $scan_nets {
-  foreach iterm [[lindex $entry 0] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![regexp {^BUF} [[$inst getMaster] getName]]} {
-      set registers [lindex [tree_leaves [[$inst findITerm Y] getNet]] 1]
-      dict set scan_inputs [$inst getName] [list $iterm $registers]
-    }
-  }
-}
+lassign [scan_clock_taps shift_ff] scan_nets scan_inputs
 set reference [mean_arrival [lindex [dict get $scan_inputs [[[clock_mux_input clk_core] getInst] getName]] 1] shift_ff]
 set moved 0
 dict for {mux entry} $scan_inputs {
@@ -115,7 +93,8 @@ dict for {mux entry} $scan_inputs {
   set best [$iterm getNet]
   set best_gap 1e30
   foreach candidate $scan_nets {
-    lassign $candidate net arrival
+    lassign $candidate net arrivals
+    set arrival [lindex $arrivals 0]
     if {abs($arrival - $wanted) < $best_gap} {
       set best_gap [expr {abs($arrival - $wanted)}]
       set best $net

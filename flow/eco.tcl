@@ -1,17 +1,16 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
-# TRIALS
-# Two changes tried on R17's routed database, each off unless its variable is
-# 1 in the environment, so that the flow builds the release layout by
-# default: ECO_SCAN_PINS moves the scan pins over their chain ends, and
-# ECO_MACRO_TAPS feeds late macro clock buffers from further up their trees
-# (run record "R18 trials in the ECO stage").
-proc trial_enabled {name} {
+# SWITCHES
+# ECO_SCAN_PINS moves the scan pins over their chain ends, and ECO_MACRO_TAPS
+# lets a late macro clock buffer take its clock from further up its tree.
+# The make flow turns both on; with either at 0 the stage leaves that step
+# out (run records "R18 trials in the ECO stage" and "R19 and R20").
+proc step_enabled {name} {
   return [expr {[info exists ::env($name)] && $::env($name) eq "1"}]
 }
-set eco_scan_pins [trial_enabled ECO_SCAN_PINS]
-set eco_macro_taps [trial_enabled ECO_MACRO_TAPS]
+set eco_scan_pins [step_enabled ECO_SCAN_PINS]
+set eco_macro_taps [step_enabled ECO_MACRO_TAPS]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -352,18 +351,22 @@ if {$eco_scan_pins} {
 # CLOCK TRIM
 # The macro clock buffers and the scan_clk taps of the clock muxes were chosen
 # on the placement estimate, which reads the short branches of the tree up to
-# 20 ps slow. They are chosen again on the routed wires: each macro buffer
-# takes the size that puts its pin inside the early window at SS and at FF,
-# and each mux's scan input moves to the scan_clk net that levels its tree
-# with the core tree at both corners. Only the nets of the changed cells and
-# pins are routed again.
+# 20 ps slow. They are chosen again on the routed wires: each mux's scan input
+# moves to the scan_clk net that levels its tree with the core tree at both
+# corners, and each macro buffer takes the size, and where no size serves the
+# tap further up its tree, that puts its pin inside the early window at SS
+# and at FF in both modes. Only the nets of the changed cells and pins are
+# routed again, and the choice is repeated on the new wires.
 source $flow_dir/scan.tcl
 source $flow_dir/clock_queries.tcl
 
 set trim_corners {ss ff}
+set trim_scenes {ss ff shift_ss shift_ff}
 set macro_window_low 12.0               ;# 10 to 30 ps early, 2 ps kept for the sign-off's extraction
 set macro_window_high 28.0
 set trim_tap_reach 140.0                ;# a late pin's upper tap: R17's late pins hang 44 to 58 um from their net's driver
+set trim_rounds 4
+set trim_tap_miss 10.0                 ;# a tap loads its upper net and delays the registers below, so only a pin this far out moves
 
 proc tree_root {net} {
   while {1} {
@@ -380,87 +383,189 @@ proc window_miss {early} {
   return [expr {max(0.0, $macro_window_low - $early, $early - $macro_window_high)}]
 }
 
-# Mean register arrival of each macro's tree, at each corner
+set shift_scenes {shift_ss shift_ff}
+
+proc shift_errors {inputs} {
+  global trim_corners
+  set core [[[clock_mux_input clk_core] getInst] getName]
+  set errors {}
+  foreach corner $trim_corners {
+    set reference [mean_arrival [lindex [dict get $inputs $core] 1] shift_$corner]
+    dict for {mux entry} $inputs {
+      dict set errors $mux $corner [expr {[mean_arrival [lindex $entry 1] shift_$corner] - $reference}]
+    }
+  }
+  return $errors
+}
+
+proc level_shift_trees {} {
+  global trim_corners shift_scenes
+  lassign [scan_clock_taps $shift_scenes] scan_nets inputs
+  set errors [shift_errors $inputs]
+  set moved 0
+  dict for {mux entry} $inputs {
+    lassign $entry iterm registers
+    set current {}
+    foreach corner $trim_corners {
+      lappend current [iterm_arrival [net_driver [$iterm getNet]] shift_$corner]
+    }
+    set best [$iterm getNet]
+    set best_cost 1e30
+    foreach candidate $scan_nets {
+      lassign $candidate net arrivals
+      set cost 0.0
+      foreach corner $trim_corners now $current then $arrivals {
+        set cost [expr {max($cost, abs([dict get $errors $mux $corner] + $then - $now))}]
+      }
+      if {$cost < $best_cost - 0.5 || ($net eq [$iterm getNet] && $cost <= $best_cost + 0.5)} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc shift_report {} {
+  global trim_corners shift_scenes
+  lassign [scan_clock_taps $shift_scenes] scan_nets inputs
+  set errors [shift_errors $inputs]
+  set lines {}
+  dict for {mux values} $errors {
+    set text $mux
+    foreach corner $trim_corners {
+      append text [format " %s %.1f" $corner [dict get $values $corner]]
+    }
+    lappend lines $text
+  }
+  return [join $lines {; }]
+}
+
+# Each macro buffer with its pin and the mean register arrival that the pin
+# is held against in each scene: its own tree's in functional mode, and all
+# four trees' behind their clock muxes in shift mode. The means are read again
+# every round, since taps further up load the upper nets.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set hang_buffers {}
-set tree_means {}
-foreach inst [$block getInsts] {
-  if {![string match macro_clock_buffer_* [$inst getName]]} {
-    continue
+
+proc read_hang_buffers {} {
+  global block shift_scenes
+  set shift_registers {}
+  dict for {mux entry} [lindex [scan_clock_taps $shift_scenes] 1] {
+    lappend shift_registers {*}[lindex $entry 1]
   }
-  set root [tree_root [[$inst findITerm A] getNet]]
-  if {![dict exists $tree_means [$root getName]]} {
-    set registers [lindex [tree_leaves $root] 1]
-    set means {}
-    foreach corner $trim_corners {
-      lappend means [mean_arrival $registers $corner]
+  set shift_means [list [mean_arrival $shift_registers shift_ss] [mean_arrival $shift_registers shift_ff]]
+  set tree_means {}
+  set entries {}
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$inst getName]]} {
+      continue
     }
-    dict set tree_means [$root getName] $means
-  }
-  set pin ""
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin $iterm
+    set root [tree_root [[$inst findITerm A] getNet]]
+    if {![dict exists $tree_means [$root getName]]} {
+      set registers [lindex [tree_leaves $root] 1]
+      dict set tree_means [$root getName] [list [mean_arrival $registers ss] [mean_arrival $registers ff] {*}$shift_means]
     }
+    set pin ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin $iterm
+      }
+    }
+    lappend entries [list $inst $pin [dict get $tree_means [$root getName]]]
   }
-  lappend hang_buffers [list $inst $pin [dict get $tree_means [$root getName]]]
+  return $entries
 }
 
 proc pin_early {pin means} {
-  global trim_corners
+  global trim_scenes
   set early {}
-  foreach corner $trim_corners mean $means {
-    lappend early [expr {$mean - [iterm_arrival $pin $corner]}]
+  foreach scene $trim_scenes mean $means {
+    lappend early [expr {$mean - [iterm_arrival $pin $scene]}]
   }
   return $early
 }
 
+# A pin's lead shrinks from SS to FF, so a pin inside the window is set with
+# equal room under its smallest lead and over its largest, not at the
+# window's middle at SS.
 proc trim_cost {early} {
   global macro_window_low macro_window_high
   set miss 0.0
   foreach value $early {
     set miss [expr {max($miss, [window_miss $value])}]
   }
-  set middle [expr {($macro_window_low + $macro_window_high) / 2.0}]
-  return [expr {1000.0 * $miss + abs([lindex $early 0] - $middle)}]
+  set low_room [expr {[tcl::mathfunc::min {*}$early] - $macro_window_low}]
+  set high_room [expr {$macro_window_high - [tcl::mathfunc::max {*}$early]}]
+  return [expr {1000.0 * $miss + abs($low_room - $high_room)}]
+}
+
+# Every size of a buffer on its present tap, read on the routed wires; each
+# reading is kept by buffer and tap, so that a later round can go back to a
+# tap it has left.
+proc measure_sizes {entry} {
+  global macro_clock_buffer_sizes db measured
+  lassign $entry buffer pin means
+  set original [[$buffer getMaster] getName]
+  set early_by_size {}
+  unset_dont_touch [get_cells [$buffer getName]]
+  foreach master $macro_clock_buffer_sizes {
+    $buffer swapMaster [$db findMaster $master]
+    dict set early_by_size $master [pin_early $pin $means]
+  }
+  $buffer swapMaster [$db findMaster $original]
+  set_dont_touch [get_cells [$buffer getName]]
+  dict set measured [$buffer getName] [[[$buffer findITerm A] getNet] getName] $early_by_size
+  return $early_by_size
+}
+
+proc best_size {early_by_size current} {
+  set best $current
+  set best_cost [trim_cost [dict get $early_by_size $current]]
+  dict for {master early} $early_by_size {
+    set cost [trim_cost $early]
+    if {$cost < $best_cost - 0.5} {
+      set best_cost $cost
+      set best $master
+    }
+  }
+  return [list $best $best_cost]
 }
 
 proc trim_macro_buffers {} {
-  global hang_buffers macro_clock_buffer_sizes db
+  global hang_buffers db sizes_read
   set changed 0
+  set sizes_read {}
   foreach entry $hang_buffers {
-    lassign $entry buffer pin means
+    set buffer [lindex $entry 0]
     set original [[$buffer getMaster] getName]
-    set best $original
-    set best_cost [trim_cost [pin_early $pin $means]]
-    unset_dont_touch [get_cells [$buffer getName]]
-    foreach master $macro_clock_buffer_sizes {
-      $buffer swapMaster [$db findMaster $master]
-      set cost [trim_cost [pin_early $pin $means]]
-      if {$cost < $best_cost - 0.5} {
-        set best_cost $cost
-        set best $master
-      }
-    }
-    $buffer swapMaster [$db findMaster $best]
-    set_dont_touch [get_cells [$buffer getName]]
+    set early_by_size [measure_sizes $entry]
+    lassign [best_size $early_by_size $original] best cost
+    dict set sizes_read [$buffer getName] [list $early_by_size $cost]
     if {$best ne $original} {
+      unset_dont_touch [get_cells [$buffer getName]]
+      $buffer swapMaster [$db findMaster $best]
+      set_dont_touch [get_cells [$buffer getName]]
       incr changed
     }
   }
   return $changed
 }
 
-# A pin that no size puts inside the window because it comes late is fed from
-# a net one or two buffers further up its tree, whose driver stands within
-# the tap reach of the hang buffer. The move is judged on a prediction: the
-# pin gains what the hang buffer's input gains, which is read as the arrival
-# at the input of the upper net's sink nearest to the hang buffer plus the
-# clock wire estimate for the rest of the way. The sizes are chosen again on
-# the routed wires once the moved inputs are routed.
+# A pin that every size leaves more than the tap miss outside the window is
+# fed from another tap: a net one or two buffers further up its tree whose
+# driver stands within the tap reach, judged on a prediction, or a tap that
+# it had in an earlier round, judged on that round's reading. The prediction
+# is that the pin gains what the hang buffer's input gains, read as the
+# arrival at the input of the upper net's sink nearest to the hang buffer
+# plus the clock wire estimate for the rest of the way.
 proc upper_taps {buffer} {
-  global trim_tap_reach hang_wire_delay trim_corners
+  global trim_tap_reach hang_wire_delay trim_scenes
   set taps {}
   set input [$buffer findITerm A]
   set net [$input getNet]
@@ -493,41 +598,27 @@ proc upper_taps {buffer} {
       }
     }
     set gains {}
-    foreach corner $trim_corners {
-      lappend gains [expr {[iterm_arrival $input $corner] - [iterm_arrival $nearest $corner] - $hang_wire_delay * $nearest_distance}]
+    foreach scene $trim_scenes {
+      lappend gains [expr {[iterm_arrival $input $scene] - [iterm_arrival $nearest $scene] - $hang_wire_delay * $nearest_distance}]
     }
     lappend taps [list $net $gains]
   }
   return $taps
 }
 
-proc cost_miss {cost} {
-  return [expr {int($cost / 1000.0)}]
-}
-
 proc plan_macro_moves {} {
-  global hang_buffers macro_clock_buffer_sizes db
+  global hang_buffers sizes_read measured block trim_tap_miss
   set moves {}
   foreach entry $hang_buffers {
-    lassign $entry buffer pin means
-    set original [[$buffer getMaster] getName]
-    set early_by_size {}
-    unset_dont_touch [get_cells [$buffer getName]]
-    foreach master $macro_clock_buffer_sizes {
-      $buffer swapMaster [$db findMaster $master]
-      dict set early_by_size $master [pin_early $pin $means]
-    }
-    $buffer swapMaster [$db findMaster $original]
-    set_dont_touch [get_cells [$buffer getName]]
-    set best_cost [trim_cost [dict get $early_by_size $original]]
-    set best_net ""
-    set best_master $original
-    dict for {master early} $early_by_size {
-      set best_cost [expr {min($best_cost, [trim_cost $early])}]
-    }
-    if {$best_cost < 1000.0} {
+    set buffer [lindex $entry 0]
+    set name [$buffer getName]
+    lassign [dict get $sizes_read $name] early_by_size best_cost
+    if {$best_cost < 1000.0 * $trim_tap_miss} {
       continue
     }
+    set present [[[$buffer findITerm A] getNet] getName]
+    set best_net ""
+    set best_master ""
     foreach tap [upper_taps $buffer] {
       lassign $tap net gains
       dict for {master early} $early_by_size {
@@ -539,6 +630,19 @@ proc plan_macro_moves {} {
         if {$cost < $best_cost - 1000.0} {
           set best_cost $cost
           set best_net $net
+          set best_master $master
+        }
+      }
+    }
+    dict for {net_name readings} [dict get $measured $name] {
+      if {$net_name eq $present} {
+        continue
+      }
+      dict for {master early} $readings {
+        set cost [trim_cost $early]
+        if {$cost < $best_cost - 1000.0} {
+          set best_cost $cost
+          set best_net [$block findNet $net_name]
           set best_master $master
         }
       }
@@ -568,143 +672,52 @@ proc apply_macro_moves {moves} {
 }
 
 proc macro_early_range {} {
-  global hang_buffers trim_corners
+  global hang_buffers trim_scenes
   set lines {}
-  foreach corner $trim_corners {
+  foreach scene $trim_scenes {
     set values {}
+    set under 0
+    set over 0
     foreach entry $hang_buffers {
       lassign $entry buffer pin means
-      lappend values [lindex [pin_early $pin $means] [lsearch $trim_corners $corner]]
+      set value [lindex [pin_early $pin $means] [lsearch $trim_scenes $scene]]
+      lappend values $value
+      incr under [expr {$value < 10.0}]
+      incr over [expr {$value > 30.0}]
     }
-    lappend lines [format "%s %.1f to %.1f" $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    lappend lines [format "%s %.1f to %.1f (%d under 10, %d over 30)" $scene \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $under $over]
   }
   return [join $lines {, }]
 }
 
-# Each clock mux's scan input and the registers of its tree; the scan_clk
-# nets with the arrival at their driver, at each corner in shift mode.
-proc shift_taps {} {
-  global block trim_corners
-  set scan_nets {}
-  set nets [list [[$block findBTerm scan_clk] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set driver [net_driver $net]
-    set arrivals {}
-    foreach corner $trim_corners {
-      lappend arrivals [expr {$driver eq "" ? 0.0 : [iterm_arrival $driver shift_$corner]}]
-    }
-    lappend scan_nets [list $net $arrivals]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-  }
-  set inputs {}
-  foreach entry $scan_nets {
-    foreach iterm [[lindex $entry 0] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![regexp {^BUF} [[$inst getMaster] getName]]} {
-        dict set inputs [$inst getName] [list $iterm [lindex [tree_leaves [[$inst findITerm Y] getNet]] 1]]
-      }
-    }
-  }
-  return [list $scan_nets $inputs]
-}
-
-proc shift_errors {inputs} {
-  global trim_corners
-  set core [[[clock_mux_input clk_core] getInst] getName]
-  set errors {}
-  foreach corner $trim_corners {
-    set reference [mean_arrival [lindex [dict get $inputs $core] 1] shift_$corner]
-    dict for {mux entry} $inputs {
-      dict set errors $mux $corner [expr {[mean_arrival [lindex $entry 1] shift_$corner] - $reference}]
-    }
-  }
-  return $errors
-}
-
-proc level_shift_trees {} {
-  global trim_corners
-  lassign [shift_taps] scan_nets inputs
-  set errors [shift_errors $inputs]
-  set moved 0
-  dict for {mux entry} $inputs {
-    lassign $entry iterm registers
-    set current {}
-    foreach corner $trim_corners {
-      lappend current [iterm_arrival [net_driver [$iterm getNet]] shift_$corner]
-    }
-    set best [$iterm getNet]
-    set best_cost 1e30
-    foreach candidate $scan_nets {
-      lassign $candidate net arrivals
-      set cost 0.0
-      foreach corner $trim_corners now $current then $arrivals {
-        set cost [expr {max($cost, abs([dict get $errors $mux $corner] + $then - $now))}]
-      }
-      if {$cost < $best_cost - 0.5 || ($net eq [$iterm getNet] && $cost <= $best_cost + 0.5)} {
-        set best_cost $cost
-        set best $net
-      }
-    }
-    if {$best ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-    }
-  }
-  return $moved
-}
-
-proc shift_report {} {
-  global trim_corners
-  lassign [shift_taps] scan_nets inputs
-  set errors [shift_errors $inputs]
-  set lines {}
-  dict for {mux values} $errors {
-    set text $mux
-    foreach corner $trim_corners {
-      append text [format " %s %.1f" $corner [dict get $values $corner]]
-    }
-    lappend lines $text
-  }
-  return [join $lines {; }]
-}
-
+set measured {}
+set hang_buffers [read_hang_buffers]
 puts "clock trim before: macros early [macro_early_range]"
 puts "clock trim before: shift trees against the core tree: [shift_report]"
-remove_fillers
-global_route -start_incremental
-set resized [trim_macro_buffers]
-set moves [expr {$eco_macro_taps ? [plan_macro_moves] : {}}]
-set moved [level_shift_trees]
-set tapped [apply_macro_moves $moves]
-puts "clock trim: $resized macro buffers resized, $tapped fed from further up, $moved scan inputs moved"
-detailed_placement
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/6_eco_trim_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
-filler_placement $filler_cells
-global_connect
-use_extraction 6_eco_trim
-if {$tapped} {
-  # The moved buffers were sized on a prediction: all are sized again on the
-  # routed wires.
-  puts "clock trim first pass: macros early [macro_early_range]"
+for {set round 1} {$round <= $trim_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
+  if {$round > 1} {
+    set hang_buffers [read_hang_buffers]
+  }
   set resized [trim_macro_buffers]
-  puts "clock trim second pass: $resized macro buffers resized"
+  set moves [expr {$eco_macro_taps && $round < $trim_rounds ? [plan_macro_moves] : {}}]
+  set moved [level_shift_trees]
+  set tapped [apply_macro_moves $moves]
+  puts "clock trim round $round: $resized macro buffers resized, $tapped fed from another tap, $moved scan inputs moved"
   detailed_placement
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $reports/6_eco_trim2_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
+  detailed_route -output_drc $reports/6_eco_trim${round}_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
   filler_placement $filler_cells
   global_connect
-  use_extraction 6_eco_trim2
+  use_extraction 6_eco_trim$round
+  # A round that moved no tap sized every buffer on its routed wires.
+  if {!$tapped && !$moved} {
+    break
+  }
 }
+set hang_buffers [read_hang_buffers]
 puts "clock trim after: macros early [macro_early_range]"
 puts "clock trim after: shift trees against the core tree: [shift_report]"
 report_stage 6_eco_trim
