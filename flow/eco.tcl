@@ -691,6 +691,83 @@ proc macro_early_range {} {
   return [join $lines {, }]
 }
 
+# LATE CLOCK GATES
+# The tree step balances the tree to the clock gates, and a gate whose
+# registers still come late (a heavily loaded leaf in the corridor) widens
+# the register window. Such a gate takes the size and threshold voltage that
+# bring its registers nearest the mean, read on the routed wires.
+set gate_late_limit 15.0
+set gate_masters {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+
+proc tree_gates {root} {
+  set gates {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates $inst
+      }
+    }
+  }
+  return $gates
+}
+
+proc speed_late_gates {} {
+  global block db gate_late_limit gate_masters
+  set swapped 0
+  dict for {mux entry} [lindex [scan_clock_taps {}] 1] {
+    set root [[[$block findInst $mux] findITerm Y] getNet]
+    set mean [mean_arrival [lindex $entry 1] ss]
+    foreach gate [tree_gates $root] {
+      set registers [lindex [tree_leaves [[$gate findITerm GCLK] getNet]] 1]
+      if {![llength $registers]} {
+        continue
+      }
+      set late [expr {[mean_arrival $registers ss] - $mean}]
+      if {$late <= $gate_late_limit} {
+        continue
+      }
+      set original [[$gate getMaster] getName]
+      set best $original
+      set best_late $late
+      foreach master $gate_masters {
+        $gate swapMaster [$db findMaster $master]
+        set value [expr {[mean_arrival $registers ss] - $mean}]
+        if {$value < $best_late - 0.5 && $value > -$gate_late_limit} {
+          set best $master
+          set best_late $value
+        }
+      }
+      $gate swapMaster [$db findMaster $best]
+      if {$best ne $original} {
+        incr swapped
+        puts [format "late gate: %s %s to %s, registers %.1f to %.1f ps after the mean" [$gate getName] $original $best $late $best_late]
+      }
+    }
+  }
+  return $swapped
+}
+
+remove_fillers
+global_route -start_incremental
+set gates_swapped [speed_late_gates]
+puts "late clock gates: $gates_swapped swapped"
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/6_eco_gates_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
+filler_placement $filler_cells
+global_connect
+use_extraction 6_eco_gates
+
 set measured {}
 set hang_buffers [read_hang_buffers]
 puts "clock trim before: macros early [macro_early_range]"
