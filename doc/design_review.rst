@@ -251,25 +251,31 @@ showed the fault.
        brought the pins under 10 ps at FF down to 4 at best, but put two
        pins over 30 ps at SS: the late pins carry a wire delay that does
        not scale with the corner, from the SRAM block that has no tree
-       leaf near it. Open; the next change is a leaf of their own at the
-       tree step.
-     - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R17
-       and the R18 trials
+       leaf near it. The trim in rounds on both modes (R19 to R22) leaves
+       2 core pins out on R17's tree, but its taps widen the register
+       window to 33 ps. On the layout of the present RTL the registers
+       behind four corridor leaves came up to 34.3 ps late at SS (R21a);
+       with those clock gates taken to SLVT on the routed wires, R22 is
+       within 60 ps of skew in every domain at every corner, with the
+       register window at 25.7 ps and 12 core macro pins under 10 ps at
+       FF. Open (register and macro windows); the next change is the
+       corridor's leaf nets at the tree step.
+     - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R17,
+       the R18 trials and R19 to R22
    * - F2
      - Every chain started where placement put it, up to 560 um from its
        scan pin, so the functional timing of ``scan_in`` rested on a zero
        input delay and a string of repair inverters.
      - low
-     - Not adopted: chains from north to south with each scan pin moved
-       over its chain's end reach 202 um, but moved the placement, and the
-       clock trees came out with more skew. Moving only the pins on the
-       routed database, with the old repeaters taken out
-       (``ECO_SCAN_PINS=1``, trial S3), reaches 203.0 um with R17's
-       placement, trees and slack, and passes the whole sign-off; it is
-       not adopted in release 1.0, so the release layout keeps the old
-       pins. Open, with the zero input
-       delay kept and its reason written in the constraints.
-     - ``make check_scan_pins``; runs R14 to R16 and the R18 trials
+     - Fixed after release 1.0. Chains from north to south with each scan
+       pin moved over its chain's end reach 202 um, but moved the
+       placement, and the clock trees came out with more skew. The ECO
+       stage now moves only the pins on the routed database, with the old
+       repeaters taken out (trial S3, on by default since commit 283c33a):
+       203.0 um on R22. Release 1.0 keeps the old pins (559.9 um). The
+       zero input delay is kept, with its reason written in the
+       constraints.
+     - ``make check_scan_pins``; runs R14 to R16, the R18 trials and R22
    * - F3
      - The placed-cell estimate of 76,000 was out of reach at any accepted
        depth: the units outside the window hold about 29,000 registers.
@@ -306,8 +312,8 @@ so they keep the broadcast queue of eight.
        requests can wait (*Amadora-ROB specification*, section Broadcast
        queue), so the queue now has 2^ceil(log2(WINDOW_DEPTH + 16))
        entries, 64 at WINDOW_DEPTH 48. Synthesis (``make synth``) grows by
-       2,473 registers and 6,205 cells to 95,468 cells. No layout of this
-       RTL has been run.
+       2,473 registers and 6,205 cells to 95,468 cells, and its layout
+       R22 places 118,742 cells.
      - ``make check_release_burst`` (passes, peak fill 9 of 64); the
        broadcast queue probe fails any run of ``make check_latency`` or
        ``make check_release_burst`` that drops a request

@@ -5,6 +5,13 @@ These notes are for the chip team that places sixteen copies of
 ``amadora_rob``. Port behaviour is in *Amadora-ROB interface*; this page
 covers what the chip around the block has to provide.
 
+The figures on this page are those of release 1.0 (layout R17). The present
+commit builds layout R22, whose RTL has the broadcast queue of 64. In R22
+the scan pins stand on the north edge over their chain ends, the chains are
+2,124 to 2,128 flops long, and the insertion delays are those in the run
+record "R19 and R20". R22's hand-off views have not been written or
+checked against its timing, so the tables here do not describe it.
+
 Clocks
 ------
 

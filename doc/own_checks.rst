@@ -136,10 +136,9 @@ figure that the floorplan check holds the placed design to.
 Results on the current layout
 -----------------------------
 
-The layout figures are from run R17, read with its own chain list. R17 was
-built from the RTL before the fix of design review T1, and no layout of the
-present RTL has been run. The rows marked "on the RTL" are from the present
-RTL.
+These figures are from run R22, the layout of the present RTL (broadcast
+queue of 64) and flow, read with its own chain list. Release 1.0's layout
+R17 is in the run record "R17: clock trim on the routed wires".
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +147,7 @@ RTL.
      - Figures
      - Result
    * - Scan shift
-     - 16 chains of 1,969 to 1,973 flops (31,542 in all), lengths and
+     - 16 chains of 2,124 to 2,128 flops (34,015 in all), lengths and
        inversion right, no foreign or misplaced flop, ``scan_out`` 0 in all
        1,600 functional samples
      - PASS
@@ -156,8 +155,8 @@ RTL.
      - see below
      - FAIL
    * - Cell shares
-     - hold buffers 3.40% (9,449 buffers, 657.0 um2 of 19,323.3), SLVT 9.23%
-       (10,143 of 109,904 cells), utilization 61.59%
+     - hold buffers 3.90% (11,560 buffers, 816.0 um2 of 20,900.8), SLVT 7.29%
+       (8,652 of 118,742 cells), utilization 63.71%
      - PASS
    * - Reset four-state simulation
      - 14 control outputs known at 3,572 clock edges
@@ -168,9 +167,9 @@ RTL.
        request dropped
      - PASS
    * - Scan pin reach
-     - 559.9 um from ``scan_in[0]`` to its chain's first flop (limit
-       262.2 um); 203.0 um on trial S3, not adopted in release 1.0
-     - FAIL
+     - 203.0 um from ``scan_in[0]`` to its chain's first flop (limit
+       262.2 um)
+     - PASS
    * - Release burst on the RTL
      - every held frame starts within 2 us of its predecessor's end;
        broadcast queue peak 9 of 64, no request dropped
@@ -188,48 +187,49 @@ RTL.
      - Macros early (ps)
    * - clk_core
      - SS / TT / FF
-     - 315.1 / 240.9 / 201.0
-     - 338.2 / 261.5 / 220.7
-     - 52.1 / 40.8 / 36.2
-     - 23.2 / 20.6 / 19.7
-     - 7.8 to 28.9 at SS, -4.1 to 16.5 at FF
+     - 317.5 / 244.4 / 205.3
+     - 343.2 / 269.6 / 231.2
+     - 57.5 / 44.1 / 42.6
+     - 25.7 / 25.2 / 25.9
+     - 10.6 to 31.8 at SS, 4.6 to 16.7 at FF
    * - clk_port
      - SS / TT / FF
-     - 314.3 / 243.2 / 204.2
-     - 320.6 / 247.0 / 207.3
-     - 9.0 / 8.9 / 10.2
-     - 6.3 / 5.1 / 7.1
+     - 307.0 / 238.1 / 200.9
+     - 310.4 / 242.3 / 205.2
+     - 8.6 / 8.3 / 8.4
+     - 5.3 / 4.2 / 4.3
      - none
    * - clk_trunk
      - SS / TT / FF
-     - 272.4 / 212.5 / 180.4
-     - 280.1 / 220.1 / 188.3
-     - 33.7 / 25.7 / 24.1
-     - 8.3 / 7.9 / 8.0
-     - 11.3 to 25.9 at SS, 10.8 to 16.1 at FF
+     - 281.9 / 220.4 / 187.6
+     - 293.0 / 232.7 / 200.8
+     - 29.6 / 25.9 / 27.2
+     - 15.7 / 12.6 / 13.2
+     - 8.0 to 18.5 at SS, 7.5 to 14.0 at FF
    * - clk_ring
      - SS / TT / FF
-     - 211.6 / 164.2 / 138.9
-     - 215.4 / 166.1 / 140.5
-     - 8.8 / 6.0 / 5.1
-     - 5.0 / 4.0 / 3.6
+     - 164.9 / 126.6 / 106.4
+     - 179.8 / 138.1 / 115.9
+     - 18.6 / 14.4 / 12.0
+     - 14.9 / 11.5 / 9.5
      - none
    * - scan_clk
      - SS / TT / FF
-     - 337.1 / 258.1 / 214.7
-     - 360.3 / 278.0 / 233.4
-     - 52.1 / 40.8 / 36.2
-     - 23.2 / 19.9 / 18.7
-     - 7.8 to 28.9 at SS, -3.1 to 17.5 at FF
+     - 339.1 / 261.1 / 218.5
+     - 365.6 / 286.6 / 244.4
+     - 57.5 / 44.2 / 42.6
+     - 26.5 / 25.5 / 25.9
+     - 9.8 to 30.9 at SS, 4.6 to 16.7 at FF
 
 Every domain is within 60 ps of skew and 380 ps of insertion at every
-corner, every register lies within 25 ps of its mean, and ``clk_port`` is
-level with ``clk_core`` (-0.7, 2.3 and 3.2 ps at SS, TT and FF). The miss is
-the macro window: 3 of the 45 ``clk_core`` macro pins lie under 10 ps early
-at SS, 6 at TT and 14 at FF, the latest 4.1 ps late at FF. The offset is made
-of buffer delay, so it shrinks to about half from SS to FF, and these pins
-hang on taps too late for any buffer size. The ``clk_trunk`` pins are inside
-the window at every corner.
+corner, and ``clk_port`` is level with ``clk_core`` (-10.5, -6.3 and
+-4.4 ps at SS, TT and FF, limit 15). Two windows of the specification are
+missed. A clk_core register lies 25.7 ps after the mean at SS (26.5 ps for
+scan_clk), over the 25 ps window; the late registers are the reorder
+buffer's bank registers, the reader and the gathers, behind clock gates on
+four leaf nets by the corridor. In the macro window 2 core pins lie over
+30 ps at SS and 12 under 10 ps at FF, and 3 ``clk_trunk`` pins lie under
+10 ps at FF. Both rows stay open in ``signoff/pending``.
 
 R13, the layout before the clock trim, had ``scan_clk`` at 79.4 / 59.4 /
 48.9 ps and ``clk_core`` at 56.8 / 47.2 / 41.9 ps (run record R17).

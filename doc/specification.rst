@@ -217,8 +217,9 @@ standard cells and 34,023 registers. The release loop grows from 6,142 to
 12,596 cells and from 997 to 3,470 registers, and the clock gates from 2,696
 to 3,032 cells. The other units come to 585 cells fewer, none of them by
 more than 5%. The synthesized cell area rises from 40,910 to 42,168 um2,
-about 1.7 points of the core's utilization. No layout of this RTL has been
-run.
+about 1.7 points of the core's utilization. Its layout R22 places 118,742
+cells at 62.5% utilization, with 20,901 um2 of standard cells (runs record
+"R19 and R20").
 
 The figures below come from the synthesized netlist and the final layout of
 run R13, built from commit fa7bf18. Synthesis of commit 7ba7c6c gives the
@@ -664,26 +665,23 @@ Scan
 Sixteen chains run through all four functional domains. Flops are swapped
 for scan flops after the floorplan and stitched by placement after a first
 global placement, with a lockup latch at every change of clock domain; the
-chains are balanced to 1,969 to 1,973 flops. Clock gates take ``scan_en`` on
-their test enable, so every flop shifts. ``scan_out`` is an AND of the chain
+chains are balanced to within four flops (2,124 to 2,128 in R22). Clock
+gates take ``scan_en`` on their test enable, so every flop shifts. ``scan_out`` is an AND of the chain
 tail with ``scan_en``, so it is constant in functional mode. The asynchronous
 reset synchronizers stay out of the chains.
 
 Each chain visits the trunk, core, ring, core and port domains in that
 order, each domain's flops cut into one piece for each chain and visit in a
 serpentine over horizontal bands. The scan pins are placed with the other
-north pins before the chains exist, so a chain can start far from its pin:
-559.9 um for ``scan_in[0]`` in R13. In shift mode that costs nothing at
-100 MHz. Chains that run from north to south, with each scan pin moved over
-its chain's end once the chains are stitched, bring the longest route to
-about 202 um (runs R14 to R16), but the change moves the placement, and the
-clock trees of those runs came out with more skew. Moving only the pins,
-on the routed database, over their chain ends (trial S3 of run record "R18
-trials in the ECO stage") brings it to 203.0 um and leaves the placement and
-the trees as they were; that layout passes the whole sign-off but is not
-adopted in release 1.0, so the release
-layout keeps the old pins. It stays open with the floorplan check's limit
-of 262.2 um, the core's height plus the wider of the two pin bands.
+north pins before the chains exist, so a chain could start far from its
+pin: 559.9 um for ``scan_in[0]`` in R13 and R17. The ECO stage therefore
+moves each scan pin along the north edge over its chain's end once the
+layout is routed, and takes out the repeaters that the old route needed
+(``ECO_SCAN_PINS``, on by default). The longest route from a pin to its
+chain is then 203.0 um (R22), within the floorplan check's limit of
+262.2 um, the core's height plus the wider of the two pin bands. Moving the
+pins at placement instead (runs R14 to R16) moved the placement, and the
+clock trees of those runs came out with more skew.
 
 Clock trees and hold
 --------------------
@@ -755,15 +753,29 @@ window's centre (R13: 8 to 34 ps on ``clk_core``, mean 25 ps). Aiming at
 (runs R14 and R15).
 
 The ECO stage then trims the tree on the routed and extracted wires, before
-the hold repair. Each hang buffer takes the size that puts its pin 12 to
-28 ps early at SS and at FF, and each clock mux's scan input moves to the
-``scan_clk`` net that levels its tree with the core tree at both corners.
-In R17 that took ``scan_clk`` from 79.4 to 52.1 ps of skew at SS and the
-trunk FIFOs' pins from 28 to 40 ps early to 11 to 26 ps. The offset is
-made of buffer delay and shrinks to about half from SS to FF, so a pin
-inside the window at every corner must come 20 to 30 ps early at SS. 14 of
-the 45 core macro pins hang on taps too late for that and lie under 10 ps
-at FF (R17).
+the hold repair, in up to four rounds:
+
+* Each clock mux's scan input moves to the ``scan_clk`` net that levels its
+  tree with the core tree at SS and FF.
+* Each hang buffer takes the size that puts its pin 12 to 28 ps early at SS
+  and at FF in both modes, with equal room at both ends. In shift mode the
+  pin is held against the mean of all four trees.
+* A pin that every size leaves more than 10 ps outside moves to a net one
+  or two buffers further up its tree, or back to a tap it had in an earlier
+  round. Each such tap hangs a buffer and its wire on an upper net and
+  delays the registers below it, so only pins far out move.
+
+Before the trim, each clock gate whose registers come more than 15 ps
+after their tree's mean takes the size and threshold voltage that brings
+them nearest. The late gates are those on four leaf nets by the corridor,
+most of them LVT, and SLVT moves their registers about 7.5 ps earlier.
+
+In R17 the trim took ``scan_clk`` from 79.4 to 52.1 ps of skew at SS. The
+offset is made of buffer delay and shrinks to about half from SS to FF, so
+a pin inside the window at every corner must come 20 to 30 ps early at SS.
+On the layout of the present RTL (R22) every domain is within 60 ps of
+skew, but a register lies 25.7 ps after the mean at SS and 12 core macro
+pins lie under 10 ps at FF. Both windows stay open.
 
 Power
 -----

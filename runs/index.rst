@@ -311,3 +311,88 @@ stands beside this table.
      - 19,323
      - 62%
      - 3.44%
+   * - R19a
+     - working copy on 98b494f, not committed (one tap pass)
+     - ECO on R17, final
+     - not kept
+     - +43.3
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - not kept
+     - 62%
+     - not kept
+   * - R19b
+     - working copy on 98b494f (the trim of 283c33a without the tap miss,
+       shift trees levelled in round 1 only)
+     - ECO on R17, final
+     - 110,194
+     - +44.2
+     - 0
+     - +6.9 (both modes, FF)
+     - R17's route
+     - 0
+     - 19,338
+     - 62%
+     - 3.52%
+   * - R20
+     - bf038a9 RTL, working copy of the trim without the tap miss
+     - final, GDS
+     - 119,487
+     - +35.6
+     - 0
+     - +7.5 (both modes, FF)
+     - 0
+     - 0
+     - 20,948
+     - 63%
+     - 4.12%
+   * - R20n
+     - as R20, ECO_MACRO_TAPS=0
+     - ECO on R20, final
+     - 118,738
+     - +39.2
+     - 0
+     - +5.4 (both modes, FF)
+     - R20's route
+     - 0
+     - 20,901
+     - 63%
+     - 3.90%
+   * - R21a
+     - 283c33a
+     - ECO on R20, final, GDS
+     - 118,733
+     - +41.8
+     - 0
+     - +7.5 (both modes, FF)
+     - R20's route
+     - 0
+     - 20,902
+     - 63%
+     - 3.90%
+   * - R21b
+     - 283c33a with a tap miss of 4 ps
+     - ECO on R20, final
+     - 118,811
+     - +46.9
+     - 0
+     - +7.5 (both modes, FF)
+     - R20's route
+     - 0
+     - 20,906
+     - 63%
+     - 3.93%
+   * - R22
+     - 3f4bb81
+     - ECO on R20, final, GDS
+     - 118,742
+     - +39.2
+     - 0
+     - +7.5 (both modes, FF)
+     - R20's route
+     - 0
+     - 20,901
+     - 63%
+     - 3.90%
