@@ -245,6 +245,29 @@ flops), and the equivalence checker finds R22's netlist equivalent to the
 RTL. The reset four-state run, the latency count (ingress worst 7 core
 cycles, limit 8) and the release-burst case run on the RTL and pass.
 
+Whole sign-off on R22
+---------------------
+
+``signoff run signoff/amadora_rob.toml --record -j 12`` from a clean clone
+of commit 3f4bb81 with its build folder linked to R22's took 2 h 18 min:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2146 s
+   PASS  ir           2 of 2 items passed, 3422 s
+   PASS  mutants      2 of 2 items passed, 3220 s
+   PASS  drc          3 of 3 items passed, 3072 s
+   PASS  clocks       16 of 16 items passed, 8221 s
+   PASS  sdc          26 of 26 items passed, 8223 s
+   SIGNOFF PASS amadora_rob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +42.0 ps at SS (trunk_tx_ready[0] into the trunk link credit), hold
++22.6, +12.3 and +7.4 ps at SS, TT and FF in both modes, IR drop 1.385% on
+VDD and 1.30% on VSS, and the mutants 28 of 30 and 18 of 20. The run wrote
+its figures to ``runs/signoff.csv`` (cell area 20,900.8 um2, 118,742 placed
+cells, 95,468 synthesized, power 299.6 mW). It is not a release run, and
+the project's own clock check still fails on R22 (above).
+
 R22's final layout (``flow/picture.tcl`` at 0.36 um a pixel):
 
 .. image:: pictures/r22_final.png

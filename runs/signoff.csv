@@ -5,16 +5,16 @@ amadora_rob,bench_ingress_permille,1000
 amadora_rob,bench_link_down_ingress_permille,756
 amadora_rob,bench_resteer_permille,691
 amadora_rob,bench_two_word_egress_permille,1000
-amadora_rob,cell_area_um2,19323.3
+amadora_rob,cell_area_um2,20900.8
 amadora_rob,core_area_um2,74205.4
 amadora_rob,die_area_um2,76680.1
-amadora_rob,excepted_endpoints,1128
+amadora_rob,excepted_endpoints,1130
 amadora_rob,exceptions,14
-amadora_rob,hold_slack_ns,0.00692
+amadora_rob,hold_slack_ns,0.007393
 amadora_rob,max_delays_ns,0.8
 amadora_rob,period_ns,0.851
-amadora_rob,power_mw,299.796
-amadora_rob,setup_slack_ns,0.048467
-amadora_rob,synth_cells,89263
-amadora_rob,timed_endpoints,139782
-amadora_rob,wire_length_um,1.15722e+06
+amadora_rob,power_mw,299.606
+amadora_rob,setup_slack_ns,0.041989
+amadora_rob,synth_cells,95468
+amadora_rob,timed_endpoints,150347
+amadora_rob,wire_length_um,1.22125e+06
