@@ -2,8 +2,9 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
 # SWITCHES
-# ECO_SCAN_PINS moves the scan pins over their chain ends, and ECO_MACRO_TAPS
-# lets a late macro clock buffer take its clock from further up its tree.
+# ECO_SCAN_PINS moves the scan pins over their chain ends, ECO_MACRO_TAPS
+# lets a late macro clock buffer take its clock from further up its tree, and
+# ECO_HANG_AT_PINS moves each macro clock buffer beside its macro's pin.
 # The make flow turns both on; with either at 0 the stage leaves that step
 # out (run records "R18 trials in the ECO stage" and "R19 and R20").
 proc step_enabled {name} {
@@ -11,6 +12,7 @@ proc step_enabled {name} {
 }
 set eco_scan_pins [step_enabled ECO_SCAN_PINS]
 set eco_macro_taps [step_enabled ECO_MACRO_TAPS]
+set eco_hang_at_pins [step_enabled ECO_HANG_AT_PINS]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -691,6 +693,49 @@ proc macro_early_range {} {
   return [join $lines {, }]
 }
 
+# HANG BUFFERS BESIDE THEIR PINS
+# The tree step puts each macro clock buffer beside the tree leaf nearest to
+# its macro, up to 90 um from the pin, and an SRAM's clock pin loads 25 fF.
+# On R22 that wire alone took 13 ps at SS and at FF alike (the buffer 34 um
+# from the pin of g_bank[0].g_slice[2]), a delay that does not shrink from SS
+# to FF as the registers' buffer delay does, so a pin early enough at FF came
+# too early at SS. Beside the pin, the buffer drives almost no wire, and the
+# longer wire on its input carries only the buffer's own input. The buffer
+# stands just outside the macro edge nearest the pin, in the rows that the
+# macros leave along the die edges and the corridor.
+proc place_hang_buffers_at_pins {} {
+  global block
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set pin ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    set box [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set halo [expr {int($::macro_halo * [$block getDbUnitsPerMicron])}]
+    if {[$box yMax] - $pin_y < $pin_y - [$box yMin]} {
+      set y [expr {[$box yMax] + $halo}]
+    } else {
+      set y [expr {[$box yMin] - $halo - $height}]
+    }
+    set x [expr {$pin_x - $width / 2}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  return $moved
+}
+
 # LATE CLOCK GATES
 # The tree step balances the tree to the clock gates, and a gate whose
 # registers still come late (a heavily loaded leaf in the corridor) widens
@@ -757,10 +802,164 @@ proc speed_late_gates {} {
   return $swapped
 }
 
+# LATE LEAVES
+# The gates' mean leaves single registers late: on R22 the latest register
+# lay 25.7 ps after the mean at SS, behind a leaf buffer that drives 17 gates
+# along the south edge of the corridor (run record "R23"). A leaf buffer,
+# then a gate, whose latest register lies more than the limit after its
+# mean in any trim scene takes the size that brings that register nearest,
+# read on the routed wires, as long as its earliest register stays within
+# the limit before the mean. The means are each tree's own in functional mode
+# and all four trees' in shift mode, as for the macro pins. The readings carry
+# the 5% late derate, so the limit stands about 4 ps inside the
+# specification's 25 ps, for the difference from the clock check's readings.
+# The pass runs before the trim and again at the start of every later round,
+# since the trim's taps load the upper nets and delay the registers below.
+set register_late_limit 22.0
+set leaf_masters {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Every clock buffer whose net feeds registers or clock gates, and every
+# clock gate, of the tree below a net.
+proc tree_drivers {root} {
+  set leaves {}
+  set gates {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set feeds 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates $inst
+        set feeds 1
+      } elseif {[$master isSequential] && [$master getType] ne "BLOCK"} {
+        set feeds 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$feeds && $driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return [list $leaves $gates]
+}
+
+# The latest and the earliest arrival of a set of registers after the mean,
+# over the trim scenes. Readings are kept until the next swap, since a gate's
+# registers were read already with its leaf's.
+set arrival_cache {}
+
+proc register_spread {registers means} {
+  global trim_scenes arrival_cache
+  set late -1e9
+  set early 1e9
+  foreach scene $trim_scenes mean $means {
+    foreach register $registers {
+      set key "$register $scene"
+      if {![dict exists $arrival_cache $key]} {
+        dict set arrival_cache $key [iterm_arrival $register $scene]
+      }
+      set offset [expr {[dict get $arrival_cache $key] - $mean}]
+      set late [expr {max($late, $offset)}]
+      set early [expr {min($early, $offset)}]
+    }
+  }
+  return [list $late $early]
+}
+
+proc swap_clock_cell {inst master} {
+  global db arrival_cache
+  set arrival_cache {}
+  set name [$inst getName]
+  set held [$inst isDoNotTouch]
+  if {$held} {
+    unset_dont_touch [get_cells $name]
+  }
+  $inst swapMaster [$db findMaster $master]
+  if {$held} {
+    set_dont_touch [get_cells $name]
+  }
+}
+
+# The size among masters that brings the latest register nearest the mean;
+# the present one unless another gains half a picosecond.
+proc size_for_late_registers {inst masters registers means kind} {
+  global register_late_limit
+  lassign [register_spread $registers $means] late early
+  if {$late <= $register_late_limit} {
+    return 0
+  }
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_late $late
+  foreach master $masters {
+    if {$master eq $original} {
+      continue
+    }
+    swap_clock_cell $inst $master
+    lassign [register_spread $registers $means] value value_early
+    if {$value < $best_late - 0.5 && $value_early > -$register_late_limit} {
+      set best $master
+      set best_late $value
+    }
+  }
+  swap_clock_cell $inst $best
+  if {$best eq $original} {
+    return 0
+  }
+  puts [format "late %s: %s %s to %s, latest register %.1f to %.1f ps after the mean" \
+    $kind [$inst getName] $original $best $late $best_late]
+  return 1
+}
+
+proc speed_late_registers {} {
+  global block shift_scenes trim_scenes
+  lassign [scan_clock_taps $shift_scenes] scan_nets inputs
+  set shift_registers {}
+  dict for {mux entry} $inputs {
+    lappend shift_registers {*}[lindex $entry 1]
+  }
+  set shift_means [list [mean_arrival $shift_registers shift_ss] [mean_arrival $shift_registers shift_ff]]
+  set leaves_sized 0
+  set gates_sized 0
+  dict for {mux entry} $inputs {
+    set root [[[$block findInst $mux] findITerm Y] getNet]
+    set registers [lindex $entry 1]
+    set means [list [mean_arrival $registers ss] [mean_arrival $registers ff] {*}$shift_means]
+    lassign [tree_drivers $root] leaves gates
+    foreach leaf $leaves {
+      if {[string match macro_clock_buffer_* [$leaf getName]]} {
+        continue
+      }
+      set below [lindex [tree_leaves [[$leaf findITerm Y] getNet]] 1]
+      incr leaves_sized [size_for_late_registers $leaf $::leaf_masters $below $means leaf]
+    }
+    foreach gate $gates {
+      set below [lindex [tree_leaves [[$gate findITerm GCLK] getNet]] 1]
+      if {[llength $below]} {
+        incr gates_sized [size_for_late_registers $gate $::gate_masters $below $means gate]
+      }
+    }
+  }
+  puts "late registers: $leaves_sized leaf buffers and $gates_sized clock gates sized"
+  return [expr {$leaves_sized + $gates_sized}]
+}
+
 remove_fillers
 global_route -start_incremental
 set gates_swapped [speed_late_gates]
 puts "late clock gates: $gates_swapped swapped"
+speed_late_registers
+if {$eco_hang_at_pins} {
+  puts "macro clock buffers moved beside their pins: [place_hang_buffers_at_pins]"
+}
 detailed_placement
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/6_eco_gates_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
@@ -778,6 +977,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
   if {$round > 1} {
     set hang_buffers [read_hang_buffers]
   }
+  set late_sized [expr {$round > 1 ? [speed_late_registers] : 0}]
   set resized [trim_macro_buffers]
   set moves [expr {$eco_macro_taps && $round < $trim_rounds ? [plan_macro_moves] : {}}]
   set moved [level_shift_trees]
@@ -789,8 +989,9 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
   filler_placement $filler_cells
   global_connect
   use_extraction 6_eco_trim$round
-  # A round that moved no tap sized every buffer on its routed wires.
-  if {!$tapped && !$moved} {
+  # A round that moved no tap and sized no leaf or gate sized every macro
+  # buffer on its routed wires.
+  if {!$tapped && !$moved && !$late_sized} {
     break
   }
 }
