@@ -396,3 +396,27 @@ stands beside this table.
      - 20,901
      - 63%
      - 3.90%
+   * - R23
+     - ec511c2
+     - ECO on R20, final, GDS
+     - 118,790
+     - +39.3
+     - 0
+     - +7.5 (both modes, FF)
+     - R20's route
+     - 0
+     - 20,905
+     - 63%
+     - 3.92%
+   * - R24
+     - ec511c2 with ECO_HANG_AT_PINS=1 (trial, rejected)
+     - ECO on R20, final
+     - 
+     - +43.6
+     - 0
+     - +7.5 (both modes, FF)
+     - R20's route
+     - 
+     - 
+     - 
+     - 4.01%
