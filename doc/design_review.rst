@@ -258,10 +258,14 @@ showed the fault.
        with those clock gates taken to SLVT on the routed wires, R22 is
        within 60 ps of skew in every domain at every corner, with the
        register window at 25.7 ps and 12 core macro pins under 10 ps at
-       FF. Open (register and macro windows); the next change is the
-       corridor's leaf nets at the tree step.
+       FF. The latest registers sat behind one long leaf net by the south
+       edge; with late leaf buffers sized on the routed wires, R23 has
+       every clk_core register within 22.8 ps of its mean, but a trunk
+       lockup latch 25.5 ps before the scan_clk mean at SS. Hang buffers
+       beside their pins (trial R24) made the macro pins later. Open
+       (scan_clk's early side and the macro window).
      - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R17,
-       the R18 trials and R19 to R22
+       the R18 trials and R19 to R24
    * - F2
      - Every chain started where placement put it, up to 560 um from its
        scan pin, so the functional timing of ``scan_in`` rested on a zero
@@ -272,10 +276,11 @@ showed the fault.
        placement, and the clock trees came out with more skew. The ECO
        stage now moves only the pins on the routed database, with the old
        repeaters taken out (trial S3, on by default since commit 283c33a):
-       203.0 um on R22. Release 1.0 keeps the old pins (559.9 um). The
+       203.0 um on R22 and R23. Release 1.0 keeps the old pins (559.9 um). The
        zero input delay is kept, with its reason written in the
        constraints.
-     - ``make check_scan_pins``; runs R14 to R16, the R18 trials and R22
+     - ``make check_scan_pins``; runs R14 to R16, the R18 trials, R22 and
+       R23
    * - F3
      - The placed-cell estimate of 76,000 was out of reach at any accepted
        depth: the units outside the window hold about 29,000 registers.
@@ -313,7 +318,7 @@ so they keep the broadcast queue of eight.
        queue), so the queue now has 2^ceil(log2(WINDOW_DEPTH + 16))
        entries, 64 at WINDOW_DEPTH 48. Synthesis (``make synth``) grows by
        2,473 registers and 6,205 cells to 95,468 cells, and its layout
-       R22 places 118,742 cells.
+       R23 places 118,790 cells.
      - ``make check_release_burst`` (passes, peak fill 9 of 64); the
        broadcast queue probe fails any run of ``make check_latency`` or
        ``make check_release_burst`` that drops a request

@@ -136,8 +136,8 @@ figure that the floorplan check holds the placed design to.
 Results on the current layout
 -----------------------------
 
-These figures are from run R22, the layout of the present RTL (broadcast
-queue of 64) and flow, read with its own chain list. Release 1.0's layout
+These figures are from run R23, the layout of the present RTL (broadcast
+queue of 64) and flow (commit ec511c2), read with its own chain list. Release 1.0's layout
 R17 is in the run record "R17: clock trim on the routed wires".
 
 .. list-table::
@@ -155,8 +155,8 @@ R17 is in the run record "R17: clock trim on the routed wires".
      - see below
      - FAIL
    * - Cell shares
-     - hold buffers 3.90% (11,560 buffers, 816.0 um2 of 20,900.8), SLVT 7.29%
-       (8,652 of 118,742 cells), utilization 63.71%
+     - hold buffers 3.92% (11,608 buffers, 818.8 um2 of 20,904.9), SLVT 7.28%
+       (8,652 of 118,790 cells), utilization 63.72%
      - PASS
    * - Reset four-state simulation
      - 14 control outputs known at 3,572 clock edges
@@ -187,11 +187,11 @@ R17 is in the run record "R17: clock trim on the routed wires".
      - Macros early (ps)
    * - clk_core
      - SS / TT / FF
-     - 317.5 / 244.4 / 205.3
-     - 343.2 / 269.6 / 231.2
-     - 57.5 / 44.1 / 42.6
-     - 25.7 / 25.2 / 25.9
-     - 10.6 to 31.8 at SS, 4.6 to 16.7 at FF
+     - 317.4 / 244.3 / 205.2
+     - 337.6 / 265.5 / 228.0
+     - 51.9 / 41.3 / 39.5
+     - 20.2 / 21.2 / 22.8
+     - 13.2 to 31.7 at SS, 4.5 to 16.7 at FF
    * - clk_port
      - SS / TT / FF
      - 307.0 / 238.1 / 200.9
@@ -202,9 +202,9 @@ R17 is in the run record "R17: clock trim on the routed wires".
    * - clk_trunk
      - SS / TT / FF
      - 281.9 / 220.4 / 187.6
-     - 293.0 / 232.7 / 200.8
-     - 29.6 / 25.9 / 27.2
-     - 15.7 / 12.6 / 13.2
+     - 294.4 / 233.7 / 201.6
+     - 31.0 / 26.9 / 28.0
+     - 15.6 / 13.3 / 14.0
      - 8.0 to 18.5 at SS, 7.5 to 14.0 at FF
    * - clk_ring
      - SS / TT / FF
@@ -215,21 +215,25 @@ R17 is in the run record "R17: clock trim on the routed wires".
      - none
    * - scan_clk
      - SS / TT / FF
-     - 339.1 / 261.1 / 218.5
-     - 365.6 / 286.6 / 244.4
-     - 57.5 / 44.2 / 42.6
-     - 26.5 / 25.5 / 25.9
-     - 9.8 to 30.9 at SS, 4.6 to 16.7 at FF
+     - 339.0 / 261.0 / 218.4
+     - 360.1 / 282.5 / 241.2
+     - 51.9 / 41.3 / 39.5
+     - 25.5 / 21.5 / 22.8
+     - 12.4 to 30.8 at SS, 4.5 to 16.7 at FF
 
 Every domain is within 60 ps of skew and 380 ps of insertion at every
-corner, and ``clk_port`` is level with ``clk_core`` (-10.5, -6.3 and
--4.4 ps at SS, TT and FF, limit 15). Two windows of the specification are
-missed. A clk_core register lies 25.7 ps after the mean at SS (26.5 ps for
-scan_clk), over the 25 ps window; the late registers are the reorder
-buffer's bank registers, the reader and the gathers, behind clock gates on
-four leaf nets by the corridor. In the macro window 2 core pins lie over
-30 ps at SS and 12 under 10 ps at FF, and 3 ``clk_trunk`` pins lie under
-10 ps at FF. Both rows stay open in ``signoff/pending``.
+corner, and ``clk_port`` is level with ``clk_core`` (-10.4, -6.2 and
+-4.3 ps at SS, TT and FF, limit 15). Every clk_core register lies within
+the 25 ps window. Two windows of the specification are missed. The
+earliest scan_clk sink lies 25.5 ps before the mean at SS: lockup latches
+on the trunk trees, which in shift mode come 11.5 ps before the core tree
+at SS. In the macro window 2 core pins lie over 30 ps at SS and 12 under
+10 ps at FF, and 3 ``clk_trunk`` pins lie under 10 ps at FF. Both rows stay
+open in ``signoff/pending``. On R22 a clk_core register lay 25.7 ps after
+the mean at SS, behind clock gates on one long leaf net by the south edge;
+the ECO stage's late-leaf step took that leaf and 15 others to a faster
+buffer (run record "R23: the register window on the routed tree, and
+trial R24").
 
 R13, the layout before the clock trim, had ``scan_clk`` at 79.4 / 59.4 /
 48.9 ps and ``clk_core`` at 56.8 / 47.2 / 41.9 ps (run record R17).

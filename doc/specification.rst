@@ -219,7 +219,8 @@ to 3,032 cells. The other units come to 585 cells fewer, none of them by
 more than 5%. The synthesized cell area rises from 40,910 to 42,168 um2,
 about 1.7 points of the core's utilization. Its layout R22 places 118,742
 cells at 62.5% utilization, with 20,901 um2 of standard cells (runs record
-"R19 and R20").
+"R19 and R20"), and R23, after the late-leaf step, 118,790 cells with
+20,905 um2.
 
 The figures below come from the synthesized netlist and the final layout of
 run R13, built from commit fa7bf18. Synthesis of commit 7ba7c6c gives the
@@ -769,12 +770,20 @@ Before the trim, each clock gate whose registers come more than 15 ps
 after their tree's mean takes the size and threshold voltage that brings
 them nearest. The late gates are those on four leaf nets by the corridor,
 most of them LVT, and SLVT moves their registers about 7.5 ps earlier.
+Then, and again at the start of every later round of the trim, each leaf
+buffer and then each clock gate whose latest register lies more than
+22 ps after its tree's mean (read with the 5% late derate, about 5% above
+the clock check's figures) in any of the trim's four scenes takes the
+size that brings that register nearest, while its earliest register stays
+within 22 ps before the mean.
 
 In R17 the trim took ``scan_clk`` from 79.4 to 52.1 ps of skew at SS. The
 offset is made of buffer delay and shrinks to about half from SS to FF, so
 a pin inside the window at every corner must come 20 to 30 ps early at SS.
-On the layout of the present RTL (R22) every domain is within 60 ps of
-skew, but a register lies 25.7 ps after the mean at SS and 12 core macro
+On the layout of the present RTL (R23) every domain is within 60 ps of
+skew (clk_core 51.9 ps at SS) and every clk_core register within 22.8 ps
+of its mean at every corner. The scan_clk window misses on the early side,
+by a trunk lockup latch 25.5 ps before the mean at SS, and 12 core macro
 pins lie under 10 ps at FF. Both windows stay open.
 
 Power
