@@ -8,15 +8,18 @@ THREADS ?= 8
 WINDOW_DEPTH ?= 48
 # Steps of the ECO stage that can be turned off: scan pins moved over their
 # chain ends, macro clock buffers fed from further up their trees (run
-# records "R18 trials in the ECO stage" and "R19 and R20"), and macro clock
+# records "R18 trials in the ECO stage" and "R19 and R20"), macro clock
 # buffers moved beside their pins (off by default, trial R24 in run record
-# "R23"). The ECO stage's stamp holds the values, so a build with any other
+# "R23"), and macro clock buffers given feeds of their own (run record
+# "R25"). The ECO stage's stamp holds the values, so a build with any other
 # value belongs in a build folder of its own, and every make command there
 # must name the same values.
 ECO_SCAN_PINS ?= 1
 ECO_MACRO_TAPS ?= 1
 ECO_HANG_AT_PINS ?= 0
-ECO_STEPS := ECO_SCAN_PINS=$(ECO_SCAN_PINS) ECO_MACRO_TAPS=$(ECO_MACRO_TAPS) ECO_HANG_AT_PINS=$(ECO_HANG_AT_PINS)
+ECO_MACRO_FEEDS ?= 1
+ECO_STEPS := ECO_SCAN_PINS=$(ECO_SCAN_PINS) ECO_MACRO_TAPS=$(ECO_MACRO_TAPS) ECO_HANG_AT_PINS=$(ECO_HANG_AT_PINS) \
+  ECO_MACRO_FEEDS=$(ECO_MACRO_FEEDS)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SDC_FUNC := constraints/func.sdc

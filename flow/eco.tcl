@@ -3,16 +3,19 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # SWITCHES
 # ECO_SCAN_PINS moves the scan pins over their chain ends, ECO_MACRO_TAPS
-# lets a late macro clock buffer take its clock from further up its tree, and
-# ECO_HANG_AT_PINS moves each macro clock buffer beside its macro's pin.
-# The make flow turns both on; with either at 0 the stage leaves that step
-# out (run records "R18 trials in the ECO stage" and "R19 and R20").
+# lets a late macro clock buffer take its clock from further up its tree,
+# ECO_HANG_AT_PINS moves each macro clock buffer beside its macro's pin, and
+# ECO_MACRO_FEEDS gives a macro clock buffer on a long shared branch a feed
+# of its own. The make flow turns on all but ECO_HANG_AT_PINS; with a switch
+# at 0 the stage leaves that step out (run records "R18 trials in the ECO
+# stage", "R19 and R20", "R23" and "R25").
 proc step_enabled {name} {
   return [expr {[info exists ::env($name)] && $::env($name) eq "1"}]
 }
 set eco_scan_pins [step_enabled ECO_SCAN_PINS]
 set eco_macro_taps [step_enabled ECO_MACRO_TAPS]
 set eco_hang_at_pins [step_enabled ECO_HANG_AT_PINS]
+set eco_macro_feeds [step_enabled ECO_MACRO_FEEDS]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -387,6 +390,44 @@ proc window_miss {early} {
 
 set shift_scenes {shift_ss shift_ff}
 
+# SHIFT-MODE DELAY BUFFERS
+# A tree whose scan_clk taps all leave it early at both corners (R23's trunk
+# tree at 11.5 and 2.6 ps before the core tree at SS and FF) can be brought
+# later in shift mode alone by a buffer between its tap and its clock mux's
+# scan input; functional mode never passes that input. The buffer stands
+# beside the mux, so it adds its own delay and almost no wire. Once put in, a
+# later choice of tap moves the buffer's input, and the buffer is resized or
+# taken out again like any other choice.
+set shift_delay_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+proc shift_delay_buffer {mux} {
+  global block
+  return [$block findInst scan_clock_delay_$mux]
+}
+
+# The scan_clk nets and each mux's scan input as scan_clock_taps reads them,
+# with a delay buffer taken as part of its mux: its input stands for the
+# mux's scan input, and its output net is no tap for any other mux.
+proc shift_taps {scenes} {
+  lassign [scan_clock_taps $scenes] scan_nets inputs
+  set taps {}
+  foreach entry $scan_nets {
+    set driver [net_driver [lindex $entry 0]]
+    if {$driver eq "" || ![string match scan_clock_delay_* [[$driver getInst] getName]]} {
+      lappend taps $entry
+    }
+  }
+  set shift_inputs {}
+  dict for {mux entry} $inputs {
+    set buffer [shift_delay_buffer $mux]
+    if {$buffer ne "NULL"} {
+      lset entry 0 [$buffer findITerm A]
+    }
+    dict set shift_inputs $mux $entry
+  }
+  return [list $taps $shift_inputs]
+}
+
 proc shift_errors {inputs} {
   global trim_corners
   set core [[[clock_mux_input clk_core] getInst] getName]
@@ -400,42 +441,166 @@ proc shift_errors {inputs} {
   return $errors
 }
 
+# The delay that a buffer of each master adds between a tap and the mux's
+# scan input, read at each corner; the buffer is put in for the reading and
+# left as it was found.
+proc read_shift_delays {mux} {
+  global block db trim_corners shift_delay_masters
+  set inst [$block findInst $mux]
+  set scan_input [$inst findITerm B1]
+  set buffer [shift_delay_buffer $mux]
+  set made 0
+  if {$buffer eq "NULL"} {
+    set tap [$scan_input getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $shift_delay_masters 0]] scan_clock_delay_$mux]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_clock_delay_${mux}_net]
+    $net setSigType CLOCK
+    $scan_input disconnect
+    $scan_input connect $net
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    set made 1
+  }
+  set original [[$buffer getMaster] getName]
+  if {!$made} {
+    unset_dont_touch [get_cells [$buffer getName]]
+  }
+  set delays {}
+  foreach master $shift_delay_masters {
+    $buffer swapMaster [$db findMaster $master]
+    set values {}
+    foreach corner $trim_corners {
+      lappend values [expr {[iterm_arrival $scan_input shift_$corner] - [iterm_arrival [$buffer findITerm A] shift_$corner]}]
+    }
+    dict set delays $master $values
+  }
+  $buffer swapMaster [$db findMaster $original]
+  if {$made} {
+    remove_shift_delay $mux
+  } else {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  return $delays
+}
+
+proc remove_shift_delay {mux} {
+  global block
+  set buffer [shift_delay_buffer $mux]
+  set tap [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  set scan_input [[$block findInst $mux] findITerm B1]
+  $scan_input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $scan_input connect $tap
+}
+
+proc put_shift_delay {mux tap master} {
+  global block db
+  if {[shift_delay_buffer $mux] ne "NULL"} {
+    remove_shift_delay $mux
+  }
+  set inst [$block findInst $mux]
+  set scan_input [$inst findITerm B1]
+  $scan_input disconnect
+  set buffer [odb::dbInst_create $block [$db findMaster $master] scan_clock_delay_$mux]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block scan_clock_delay_${mux}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  $scan_input connect $net
+}
+
+# Each tree other than the core tree takes the tap, and the delay buffer or
+# none, that brings its mean register arrival nearest the core tree's at
+# SS and FF alike, judged on the worse of the two; the present choice stands
+# unless another gains half a picosecond, and a new buffer must gain one.
 proc level_shift_trees {} {
   global trim_corners shift_scenes
-  lassign [scan_clock_taps $shift_scenes] scan_nets inputs
+  lassign [shift_taps $shift_scenes] scan_nets inputs
   set errors [shift_errors $inputs]
+  set core [[[clock_mux_input clk_core] getInst] getName]
   set moved 0
+  # Every arrival on the routed wires is read before a buffer is put in for
+  # a reading, since a net that changes loses its extracted parasitics; the
+  # buffers' own delays are read across them, beside the mux.
+  set current {}
   dict for {mux entry} $inputs {
-    lassign $entry iterm registers
-    set current {}
+    set iterm [lindex $entry 0]
     foreach corner $trim_corners {
-      lappend current [iterm_arrival [net_driver [$iterm getNet]] shift_$corner]
+      dict lappend current $mux [iterm_arrival [net_driver [$iterm getNet]] shift_$corner]
     }
-    set best [$iterm getNet]
+  }
+  set plans {}
+  dict for {mux entry} $inputs {
+    if {$mux eq $core} {
+      continue
+    }
+    set iterm [lindex $entry 0]
+    set buffer [shift_delay_buffer $mux]
+    set present_master [expr {$buffer eq "NULL" ? "" : [[$buffer getMaster] getName]}]
+    set delays [read_shift_delays $mux]
+    set present_delay [expr {$present_master eq "" ? {0.0 0.0} : [dict get $delays $present_master]}]
+    dict set delays "" {0.0 0.0}
+    set best_net [$iterm getNet]
+    set best_master $present_master
     set best_cost 1e30
     foreach candidate $scan_nets {
       lassign $candidate net arrivals
-      set cost 0.0
-      foreach corner $trim_corners now $current then $arrivals {
-        set cost [expr {max($cost, abs([dict get $errors $mux $corner] + $then - $now))}]
-      }
-      if {$cost < $best_cost - 0.5 || ($net eq [$iterm getNet] && $cost <= $best_cost + 0.5)} {
-        set best_cost $cost
-        set best $net
+      dict for {master delay} $delays {
+        set cost 0.0
+        foreach corner $trim_corners now [dict get $current $mux] then $arrivals added $delay present $present_delay {
+          set cost [expr {max($cost, abs([dict get $errors $mux $corner] + $then - $now + $added - $present))}]
+        }
+        set kept [expr {$net eq [$iterm getNet] && $master eq $present_master}]
+        set margin [expr {$master ne "" && $present_master eq "" ? 1.0 : 0.5}]
+        if {$cost < $best_cost - $margin || ($kept && $cost <= $best_cost + 0.5)} {
+          set best_cost $cost
+          set best_net $net
+          set best_master $master
+        }
       }
     }
-    if {$best ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
+    lappend plans [list $mux $best_net $best_master $present_master [format %.1f $best_cost]]
+  }
+  # The changes are made after every arrival has been read, since a net that
+  # changes loses its extracted parasitics.
+  foreach plan $plans {
+    lassign $plan mux net master present_master cost
+    set buffer [shift_delay_buffer $mux]
+    set source [expr {$buffer eq "NULL" ? [[[ord::get_db_block] findInst $mux] findITerm B1] : [$buffer findITerm A]}]
+    if {$master eq $present_master && $net eq [$source getNet]} {
+      continue
     }
+    puts [format "shift tree %s: tap %s to %s, delay buffer %s to %s, %s ps from the core tree at worst" $mux \
+      [[$source getNet] getName] [$net getName] [expr {$present_master eq "" ? "none" : $present_master}] \
+      [expr {$master eq "" ? "none" : $master}] $cost]
+    if {$buffer ne "NULL"} {
+      unset_dont_touch [get_cells [$buffer getName]]
+      remove_shift_delay $mux
+    }
+    if {$master eq ""} {
+      set scan_input [[[ord::get_db_block] findInst $mux] findITerm B1]
+      $scan_input disconnect
+      $scan_input connect $net
+    } else {
+      put_shift_delay $mux $net $master
+      set_dont_touch [get_cells scan_clock_delay_$mux]
+    }
+    incr moved
   }
   return $moved
 }
 
 proc shift_report {} {
   global trim_corners shift_scenes
-  lassign [scan_clock_taps $shift_scenes] scan_nets inputs
+  lassign [shift_taps $shift_scenes] scan_nets inputs
   set errors [shift_errors $inputs]
   set lines {}
   dict for {mux values} $errors {
@@ -509,21 +674,62 @@ proc trim_cost {early} {
 
 # Every size of a buffer on its present tap, read on the routed wires; each
 # reading is kept by buffer and tap, so that a later round can go back to a
-# tap it has left.
+# tap it has left. A buffer with a feed of its own (below) is read at every
+# pair of its own size and the feed's, keyed "size+feed size".
 proc measure_sizes {entry} {
-  global macro_clock_buffer_sizes db measured
+  global macro_clock_buffer_sizes macro_feed_masters db measured
   lassign $entry buffer pin means
   set original [[$buffer getMaster] getName]
+  set feed [macro_feed $buffer]
+  set feed_sizes {""}
+  if {$feed ne ""} {
+    set feed_original [[$feed getMaster] getName]
+    set feed_sizes $macro_feed_masters
+    unset_dont_touch [get_cells [$feed getName]]
+  }
   set early_by_size {}
   unset_dont_touch [get_cells [$buffer getName]]
-  foreach master $macro_clock_buffer_sizes {
-    $buffer swapMaster [$db findMaster $master]
-    dict set early_by_size $master [pin_early $pin $means]
+  foreach feed_master $feed_sizes {
+    if {$feed_master ne ""} {
+      $feed swapMaster [$db findMaster $feed_master]
+    }
+    foreach master $macro_clock_buffer_sizes {
+      $buffer swapMaster [$db findMaster $master]
+      dict set early_by_size [expr {$feed_master eq "" ? $master : "$master+$feed_master"}] [pin_early $pin $means]
+    }
   }
   $buffer swapMaster [$db findMaster $original]
   set_dont_touch [get_cells [$buffer getName]]
+  if {$feed ne ""} {
+    $feed swapMaster [$db findMaster $feed_original]
+    set_dont_touch [get_cells [$feed getName]]
+  }
   dict set measured [$buffer getName] [[[$buffer findITerm A] getNet] getName] $early_by_size
   return $early_by_size
+}
+
+# The key of a buffer's present sizes, as measure_sizes keys its readings.
+proc size_key {buffer} {
+  set feed [macro_feed $buffer]
+  set key [[$buffer getMaster] getName]
+  if {$feed ne ""} {
+    append key "+[[$feed getMaster] getName]"
+  }
+  return $key
+}
+
+proc set_sizes {buffer key} {
+  global db
+  lassign [split $key +] master feed_master
+  unset_dont_touch [get_cells [$buffer getName]]
+  $buffer swapMaster [$db findMaster $master]
+  set_dont_touch [get_cells [$buffer getName]]
+  if {$feed_master ne ""} {
+    set feed [macro_feed $buffer]
+    unset_dont_touch [get_cells [$feed getName]]
+    $feed swapMaster [$db findMaster $feed_master]
+    set_dont_touch [get_cells [$feed getName]]
+  }
 }
 
 proc best_size {early_by_size current} {
@@ -545,14 +751,12 @@ proc trim_macro_buffers {} {
   set sizes_read {}
   foreach entry $hang_buffers {
     set buffer [lindex $entry 0]
-    set original [[$buffer getMaster] getName]
+    set original [size_key $buffer]
     set early_by_size [measure_sizes $entry]
     lassign [best_size $early_by_size $original] best cost
     dict set sizes_read [$buffer getName] [list $early_by_size $cost]
     if {$best ne $original} {
-      unset_dont_touch [get_cells [$buffer getName]]
-      $buffer swapMaster [$db findMaster $best]
-      set_dont_touch [get_cells [$buffer getName]]
+      set_sizes $buffer $best
       incr changed
     }
   }
@@ -615,7 +819,7 @@ proc plan_macro_moves {} {
     set buffer [lindex $entry 0]
     set name [$buffer getName]
     lassign [dict get $sizes_read $name] early_by_size best_cost
-    if {$best_cost < 1000.0 * $trim_tap_miss} {
+    if {$best_cost < 1000.0 * $trim_tap_miss || [macro_feed $buffer] ne ""} {
       continue
     }
     set present [[[$buffer findITerm A] getNet] getName]
@@ -703,11 +907,14 @@ proc macro_early_range {} {
 # longer wire on its input carries only the buffer's own input. The buffer
 # stands just outside the macro edge nearest the pin, in the rows that the
 # macros leave along the die edges and the corridor.
-proc place_hang_buffers_at_pins {} {
+proc place_hang_buffers_at_pins {{only {}}} {
   global block
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match macro_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    if {[llength $only] && [lsearch -exact $only [$inst getName]] < 0} {
       continue
     }
     set pin ""
@@ -734,6 +941,80 @@ proc place_hang_buffers_at_pins {} {
     incr moved
   }
   return $moved
+}
+
+# FEEDS OF THEIR OWN FOR MACRO CLOCK BUFFERS
+# A hang buffer takes its clock from a branch of an upper tree net that also
+# feeds other buffers, and that branch runs up to 70 um (R23). Its wire
+# delay, 10 to 25 ps (R23's trunk pins), is the same at SS and FF, while the
+# registers' lead over the pin is buffer delay that shrinks by about a third
+# from SS to FF; so a pin early enough at FF comes too early at SS (run
+# record "R23", trial R24). Such a buffer gets a feed of its own: a copy of
+# its branch's driver, beside that driver and on the same input net, driving
+# only the wire to the hang buffer. The branch's shared wire and the other
+# sinks' load leave the pin's path, and its delay now lies in cells, which
+# scale with the corner as the registers' do. A fed hang buffer then moves
+# beside its pin, as in trial R24: the SRAM pin's 25 fF no longer hangs at
+# the end of a wire of up to 45 um, and the longer wire on the buffer's
+# input now loads only the feed, not a net shared with other branches,
+# which is what made R24's pins late. The trim sizes the feed with its hang
+# buffer, and a fed buffer keeps its feed as its tap.
+set macro_feed_masters {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
+set macro_feed_leg 5.0                  ;# ps of branch wire delay at FF that earns a feed
+
+proc macro_feed {buffer} {
+  set driver [net_driver [[$buffer findITerm A] getNet]]
+  if {$driver ne "" && [string match macro_clock_feed_* [[$driver getInst] getName]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+
+proc add_macro_feeds {} {
+  global block db macro_feed_leg
+  set plans {}
+  set fed {}
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$inst getName]] || [macro_feed $inst] ne ""} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [[$input getNet] getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    set leg [expr {[iterm_arrival $input ff] - [iterm_arrival $driver ff]}]
+    if {$sinks > 1 && $leg > $macro_feed_leg} {
+      lappend plans [list $inst [$driver getInst] $leg]
+    }
+  }
+  # The nets change only after every leg has been read.
+  foreach plan $plans {
+    lassign $plan inst driver leg
+    set name [string map {macro_clock_buffer_ macro_clock_feed_} [$inst getName]]
+    set feed [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] $name]
+    lassign [$driver getLocation] x y
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$feed findITerm A] connect [[$driver findITerm A] getNet]
+    [$feed findITerm Y] connect $net
+    unset_dont_touch [get_cells [$inst getName]]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    set_dont_touch [get_cells [list [$inst getName] $name]]
+    puts [format "macro clock feed: %s for %s, branch of %s with %.1f ps of wire at FF" $name [$inst getName] [$driver getName] $leg]
+    lappend fed [$inst getName]
+  }
+  if {[llength $plans]} {
+    puts "fed macro clock buffers moved beside their pins: [place_hang_buffers_at_pins $fed]"
+  }
+  return [llength $plans]
 }
 
 # LATE CLOCK GATES
@@ -957,6 +1238,9 @@ global_route -start_incremental
 set gates_swapped [speed_late_gates]
 puts "late clock gates: $gates_swapped swapped"
 speed_late_registers
+if {$eco_macro_feeds} {
+  puts "macro clock feeds: [add_macro_feeds]"
+}
 if {$eco_hang_at_pins} {
   puts "macro clock buffers moved beside their pins: [place_hang_buffers_at_pins]"
 }
