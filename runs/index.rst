@@ -420,3 +420,51 @@ stands beside this table.
      - 
      - 
      - 4.01%
+   * - R25
+     - 40a3e58
+     - ECO on R20, final, GDS
+     - 119,079
+     - +42.4
+     - 0
+     - +7.5 (both modes, FF)
+     - R20's route
+     - 0
+     - 20,927
+     - 64%
+     - 3.99%
+   * - R26
+     - 40a3e58 with every hang buffer fed and fed taps moving at 2 ps (trial, stopped)
+     - ECO on R20, trim round 4
+     - 
+     - 
+     - 
+     - 
+     - R20's route
+     - 
+     - 
+     - 
+     - 
+   * - R27
+     - 40a3e58 with every hang buffer fed and fed taps moving at 10 ps (trial, rejected)
+     - ECO on R20, final, GDS
+     - 119,439
+     - +45.1
+     - 0
+     - +7.5 (both modes, FF)
+     - R20's route
+     - 0
+     - 20,951
+     - 64%
+     - 4.08%
+   * - R28
+     - 40a3e58 with feeds for branches of 5 to 30 ps and fed taps moving at 10 ps (trial, rejected)
+     - ECO on R20, final, GDS
+     - 119,432
+     - +38.9
+     - 0
+     - +7.5 (both modes, FF)
+     - R20's route
+     - 0
+     - 20,950
+     - 64%
+     - 4.09%
