@@ -262,10 +262,14 @@ showed the fault.
        edge; with late leaf buffers sized on the routed wires, R23 has
        every clk_core register within 22.8 ps of its mean, but a trunk
        lockup latch 25.5 ps before the scan_clk mean at SS. Hang buffers
-       beside their pins (trial R24) made the macro pins later. Open
-       (scan_clk's early side and the macro window).
+       beside their pins (trial R24) made the macro pins later. In R25 a
+       delay buffer at the trunk tree's clock mux in shift mode brings
+       every scan_clk register within 24.6 ps of its mean, and hang
+       buffers on long shared branches get feeds of their own: every
+       clk_trunk macro pin is now inside, but 10 clk_core macro pins are
+       still out, 4 of them late. Open (the clk_core macro window).
      - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R17,
-       the R18 trials and R19 to R24
+       the R18 trials and R19 to R28
    * - F2
      - Every chain started where placement put it, up to 560 um from its
        scan pin, so the functional timing of ``scan_in`` rested on a zero

@@ -6,11 +6,19 @@ These notes are for the chip team that places sixteen copies of
 covers what the chip around the block has to provide.
 
 The figures on this page are those of release 1.0 (layout R17). The present
-commit builds layout R22, whose RTL has the broadcast queue of 64. In R22
+commit builds layout R25, whose RTL has the broadcast queue of 64. In R25
 the scan pins stand on the north edge over their chain ends, the chains are
 2,124 to 2,128 flops long, and the insertion delays are those in the run
-record "R19 and R20". R22's hand-off views have not been written or
-checked against its timing, so the tables here do not describe it.
+record "R25 to R28: feeds of their own for macro clock buffers, and
+shift-mode delay buffers". R25's hand-off views were written (``make
+handoff``, each corner's timing view in a session of its own, from the
+sign-off's parasitics) but ``make view_check`` fails on them, for the ring
+domain alone: the views put the ring inputs' setup at SS 10.1 ps and at FF
+6.5 ps below the block's own timing (tolerance 5 ps), and the minimum
+period of ``clk_ring`` at 723.4 ps against 711.3 at SS and 391.3 against
+384.4 at FF. The views are pessimistic there, against a setup slack of
+about 2.6 ns, but the cause has not been found, so the tables here do not
+describe R25.
 
 Clocks
 ------

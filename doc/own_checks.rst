@@ -136,9 +136,11 @@ figure that the floorplan check holds the placed design to.
 Results on the current layout
 -----------------------------
 
-These figures are from run R23, the layout of the present RTL (broadcast
-queue of 64) and flow (commit ec511c2), read with its own chain list. Release 1.0's layout
-R17 is in the run record "R17: clock trim on the routed wires".
+These figures are from run R25, the layout of the present RTL (broadcast
+queue of 64) and flow (commit 40a3e58), read with its own chain list. R23's
+are in the run record "R23: the register window on the routed tree, and
+trial R24", and release 1.0's layout R17 in the run record "R17: clock trim
+on the routed wires".
 
 .. list-table::
    :header-rows: 1
@@ -155,24 +157,22 @@ R17 is in the run record "R17: clock trim on the routed wires".
      - see below
      - FAIL
    * - Cell shares
-     - hold buffers 3.92% (11,608 buffers, 818.8 um2 of 20,904.9), SLVT 7.28%
-       (8,652 of 118,790 cells), utilization 63.72%
+     - hold buffers 3.99% (11,857 buffers, 834.3 um2 of 20,927.1), SLVT 7.29%
+       (8,675 of 119,079 cells), utilization 63.75%
      - PASS
    * - Reset four-state simulation
      - 14 control outputs known at 3,572 clock edges
      - PASS
    * - Latency count on the RTL
      - ingress worst 7 core cycles (limit 8), in-order egress worst 12
-       (limit 12), over every bench run; broadcast queue peak 2 of 64, no
-       request dropped
+       (limit 12), over every bench run
      - PASS
    * - Scan pin reach
      - 203.0 um from ``scan_in[0]`` to its chain's first flop (limit
        262.2 um)
      - PASS
    * - Release burst on the RTL
-     - every held frame starts within 2 us of its predecessor's end;
-       broadcast queue peak 9 of 64, no request dropped
+     - every held frame starts within 2 us of its predecessor's end
      - PASS
 
 .. list-table::
@@ -187,53 +187,53 @@ R17 is in the run record "R17: clock trim on the routed wires".
      - Macros early (ps)
    * - clk_core
      - SS / TT / FF
-     - 317.4 / 244.3 / 205.2
-     - 337.6 / 265.5 / 228.0
-     - 51.9 / 41.3 / 39.5
-     - 20.2 / 21.2 / 22.8
-     - 13.2 to 31.7 at SS, 4.5 to 16.7 at FF
+     - 321.2 / 247.6 / 208.4
+     - 343.5 / 269.6 / 233.2
+     - 52.9 / 42.8 / 43.9
+     - 22.3 / 22.0 / 24.8
+     - -12.8 to 30.6 at SS, -17.3 to 19.1 at FF
    * - clk_port
      - SS / TT / FF
-     - 307.0 / 238.1 / 200.9
+     - 307.1 / 238.2 / 200.9
      - 310.4 / 242.3 / 205.2
      - 8.6 / 8.3 / 8.4
      - 5.3 / 4.2 / 4.3
      - none
    * - clk_trunk
      - SS / TT / FF
-     - 281.9 / 220.4 / 187.6
-     - 294.4 / 233.7 / 201.6
-     - 31.0 / 26.9 / 28.0
-     - 15.6 / 13.3 / 14.0
-     - 8.0 to 18.5 at SS, 7.5 to 14.0 at FF
+     - 288.4 / 226.5 / 193.6
+     - 300.6 / 240.2 / 208.4
+     - 36.4 / 33.1 / 34.6
+     - 17.7 / 15.4 / 14.7
+     - 16.7 to 24.2 at SS, 15.9 to 19.8 at FF
    * - clk_ring
      - SS / TT / FF
-     - 164.9 / 126.6 / 106.4
-     - 179.8 / 138.1 / 115.9
+     - 165.1 / 126.7 / 106.5
+     - 179.9 / 138.2 / 116.0
      - 18.6 / 14.4 / 12.0
      - 14.9 / 11.5 / 9.5
      - none
    * - scan_clk
      - SS / TT / FF
-     - 339.0 / 261.0 / 218.4
-     - 360.1 / 282.5 / 241.2
-     - 51.9 / 41.3 / 39.5
-     - 25.5 / 21.5 / 22.8
-     - 12.4 to 30.8 at SS, 4.5 to 16.7 at FF
+     - 343.3 / 264.7 / 221.8
+     - 365.9 / 286.6 / 246.4
+     - 52.9 / 42.8 / 43.9
+     - 22.7 / 22.0 / 24.6
+     - -13.1 to 30.2 at SS, -17.1 to 19.3 at FF
 
 Every domain is within 60 ps of skew and 380 ps of insertion at every
-corner, and ``clk_port`` is level with ``clk_core`` (-10.4, -6.2 and
--4.3 ps at SS, TT and FF, limit 15). Every clk_core register lies within
-the 25 ps window. Two windows of the specification are missed. The
-earliest scan_clk sink lies 25.5 ps before the mean at SS: lockup latches
-on the trunk trees, which in shift mode come 11.5 ps before the core tree
-at SS. In the macro window 2 core pins lie over 30 ps at SS and 12 under
-10 ps at FF, and 3 ``clk_trunk`` pins lie under 10 ps at FF. Both rows stay
-open in ``signoff/pending``. On R22 a clk_core register lay 25.7 ps after
-the mean at SS, behind clock gates on one long leaf net by the south edge;
-the ECO stage's late-leaf step took that leaf and 15 others to a faster
-buffer (run record "R23: the register window on the routed tree, and
-trial R24").
+corner, and ``clk_port`` is level with ``clk_core`` (-14.1, -9.4 and
+-7.5 ps at SS, TT and FF, limit 15). Every register of every domain, the
+scan_clk sinks of all four trees included, lies within the 25 ps window,
+and every clk_trunk macro pin inside its window. The clk_core macro window
+is missed: four pins (banks 4 and 5, slices 1 and 2) come after the mean,
+down to -12.8 ps at SS and -17.3 at FF, 5 more lie under 10 ps at FF (one
+of them at SS too), and 1 lies 30.6 ps early at SS. The row stays open in
+``signoff/pending``. On R23 the earliest scan_clk sink lay 25.5 ps before
+the mean at SS; the shift-mode delay buffer at the trunk tree's clock mux
+took it inside, and feeds of their own for hang buffers on long shared
+branches took the clk_trunk pins inside (run record "R25 to R28: feeds of
+their own for macro clock buffers, and shift-mode delay buffers").
 
 R13, the layout before the clock trim, had ``scan_clk`` at 79.4 / 59.4 /
 48.9 ps and ``clk_core`` at 56.8 / 47.2 / 41.9 ps (run record R17).

@@ -777,14 +777,31 @@ the clock check's figures) in any of the trim's four scenes takes the
 size that brings that register nearest, while its earliest register stays
 within 22 ps before the mean.
 
+Two further steps serve the corners' different scaling. A pin's lead is
+buffer delay less wire delay, and only the buffer delay shrinks from SS to
+FF, so a pin with much wire on its own path cannot sit inside the window at
+both corners. Before the trim, each hang buffer whose branch of the shared
+tap net takes more than 5 ps of wire at FF gets a feed of its own: a buffer
+beside the branch's driver, on the driver's input net, that drives only
+the wire to the hang buffer, which then moves beside its SRAM pin. The
+trim sizes the feed with its hang buffer. In shift mode each tree other
+than the core tree may take a delay buffer between its ``scan_clk`` tap
+and its clock mux's scan input, chosen with the tap to level its mean
+register arrival with the core tree's at SS and FF; functional mode never
+passes that input.
+
 In R17 the trim took ``scan_clk`` from 79.4 to 52.1 ps of skew at SS. The
 offset is made of buffer delay and shrinks to about half from SS to FF, so
 a pin inside the window at every corner must come 20 to 30 ps early at SS.
-On the layout of the present RTL (R23) every domain is within 60 ps of
-skew (clk_core 51.9 ps at SS) and every clk_core register within 22.8 ps
-of its mean at every corner. The scan_clk window misses on the early side,
-by a trunk lockup latch 25.5 ps before the mean at SS, and 12 core macro
-pins lie under 10 ps at FF. Both windows stay open.
+On the layout of the present RTL and flow (R25) every domain is within
+60 ps of skew (clk_core 52.9 ps at SS), every register of clk_core and of
+scan_clk within 24.8 ps of its mean at every corner, and every clk_trunk
+macro pin 15.9 to 24.2 ps early. The clk_core macro window stays open:
+four pins of the corridor banks 4 and 5 come late (down to 17.3 ps after
+the mean at FF), behind a 110 um branch that their feeds keep, 5 more lie
+under 10 ps at FF (one of them at SS too), and 1 lies 30.6 ps early at SS (run record "R25
+to R28: feeds of their own for macro clock buffers, and shift-mode delay
+buffers").
 
 Power
 -----
