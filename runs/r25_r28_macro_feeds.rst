@@ -238,6 +238,13 @@ reset four-state run (14 control outputs known at 3,572 clock edges), the
 latency count (ingress worst 7 core cycles, in-order egress worst 12) and
 the release-burst case pass on the RTL of commit 40a3e58.
 
+Repeatability
+-------------
+
+A clean clone of commit 40a3e58 with an empty build folder, ``make flow
+THREADS=8`` from synthesis (33 min to the GDS), gave R25's final DEF and GDS byte for
+byte: SHA-256 beginning 10f707c8197aa7ff and dd5a2ff5f5ffff61.
+
 Whole sign-off on R25
 ---------------------
 
