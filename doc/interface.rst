@@ -103,7 +103,7 @@ Port interface (east edge, ``clk_port``)
 
 Each direction carries 512 bits per ``clk_port`` cycle as two 256-bit lanes.
 Lane 0 holds bits ``[255:0]`` and lane 1 bits ``[511:256]``. When both lanes
-carry words of one stream in the same cycle, lane 0 is the earlier word.
+carry words, lane 0 is the earlier one, whatever their streams.
 
 .. list-table:: port_rx (ingress, into the block)
    :header-rows: 1
@@ -216,6 +216,9 @@ so that both ends can reload their counts after a reset.
   initial credits, given below. Credits returned after that add to it.
 * A sender sends a word (or beat) only while its credit count for that stream
   is above zero, and each word or beat costs one credit.
+* A sender may still send at the edge at which it first samples ready low,
+  and sends nothing from the next edge on. A word that reaches a receiver
+  whose ready is low is lost.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +344,7 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
    exchange arriving swapped: frame 0 cuts through and frame 1 follows it on
    stream 4 once frame 0 has ended.
 2. **In order** (``d = 0``). The frame cuts through on stream *t* and ``E``
-   becomes SEQ_CNT + 1, unless the exchange's previous frame has not yet ended
+   becomes SEQ_CNT + 1, unless the exchange's previous in-order frame has not yet ended
    at the port output on another stream:
 
    * if that frame is on stream 4, the new frame is queued on stream 4 behind
@@ -356,8 +359,7 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
 5. **Miss.** A frame that finds no context and does not open the exchange
    gets a context with ``E = SEQ_CNT - 255`` and is held. Frames that follow
    it with counts up to 32,767 above that ``E`` are held too, so lower counts
-   that arrive before the timeout go out ahead of it. The gap below the first
-   held count is not counted as lost.
+   that arrive before the timeout go out ahead of it.
 6. **Release.** The held frame whose count equals ``E`` (if any) is released
    on stream 4, and ``E`` advances past it, when one of these happens: a frame
    of the exchange is sent on stream 4 (queued or released), a frame of the
@@ -368,8 +370,8 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
    stream; otherwise the end of that frame brings the release.
 7. **Timeout.** A held frame that has waited ``TIMEOUT`` without release makes
    ``E`` jump to the smallest count held for its exchange. The counts skipped
-   are added to ``LOST``, except for the gap left by a miss (rule 5). The
-   release rule then goes on from there. ``LOST`` counts skipped counts, so it
+   are added to ``LOST``. A timeout adds nothing to ``LOST`` while the frame
+   whose miss made the context is still held. The release rule then goes on from there. ``LOST`` counts skipped counts, so it
    can include frames that left earlier because they were late, passed for
    lack of a way, or belonged to a context that was since replaced.
 8. **No free way.** A frame that misses when all four ways of its set are in
@@ -379,8 +381,9 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
 As a result, frames of one exchange leave the port output whole and in
 SEQ_CNT order, except frames that are late, past a timeout, or passed for lack
 of a way. A frame of an exchange starts at the port output only after the
-previous frame of that exchange has ended there, unless both are on the same
-stream.
+exchange's previous in-order frame has ended there, unless both are on the same
+stream. Frames that are late, past a timeout or passed for lack of a way do not
+count as in-order frames here.
 
 Window full and page exhaustion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,6 +545,11 @@ restored by the ready signals: after a reset, every interface starts again
 from its initial credits, and words sent before ready fell but not yet taken
 are lost (the sender must count them as gone).
 
+After its port (trunk) reset the block loads the initial credits if
+``port_tx_ready`` (``trunk_tx_ready``) is high. A neighbor whose ready stays
+high through that reset must by then hold no word from the block and owe it no
+credit.
+
 The first transfer that a port accepts after a reset is the first one sent
 after its ready rises.
 
@@ -550,7 +558,8 @@ Register ring
 
 The ring node forwards 8-bit symbols from ``ring_in_data`` and
 ``ring_in_frame`` to ``ring_out_data`` and ``ring_out_frame`` on ``clk_ring``,
-with a fixed delay of 8 cycles for every symbol. ``ring_node_id[3:0]`` is a
+with a fixed delay of 8 cycles for every symbol: a symbol that the node
+samples at edge k is sampled by the next node at edge k + 8. ``ring_node_id[3:0]`` is a
 static input.
 
 A packet is six consecutive symbols with ``frame`` high:
@@ -577,6 +586,9 @@ packets ``frame`` must be low for at least one cycle, and for at least three
 cycles between a write and a following read addressed to this node; a read
 sent sooner is answered 0xE.
 
+A packet of fewer than six symbols addressed to this node is not applied. A
+write leaves as 0xD, and a read may leave as 0xA with the data symbols it has.
+
 The node leaves its reset at the second rising edge of ``clk_ring`` that
 samples ``rst_ring_n`` high, and samples symbols from the next edge on. A
 reset can cut a packet short but leaves no tail of one, so no node behind
@@ -595,6 +607,9 @@ this one takes the rest of a packet for a new packet.
    * - first symbol at the first edge at which the node samples symbols, or
        later
      - forwarded and served as usual
+
+A packet that follows a cut packet by fewer than ten idle cycles may be
+refused (0xD or 0xE).
 
 A write takes effect in the core domain before the packet's last symbol leaves
 the node. A read returns the value of one core cycle. The status of a write is
@@ -636,8 +651,8 @@ Registers
      - ``TIMEOUT``
      - RW
      - 256
-     - [15:0] age step in core cycles; a held frame times out after 16 steps
-       (at least 15 full steps)
+     - [15:0] age step in core cycles, 0 stands for 65,536; a held frame
+       times out after 16 steps (at least 15 full steps)
    * - 0x05
      - ``STATUS``
      - RO
@@ -667,7 +682,7 @@ Registers
      - ``HELD``
      - RO
      - 0
-     - egress frames held
+     - egress frames held or queued on stream 4
    * - 0x15
      - ``RELEASED``
      - RO
@@ -702,9 +717,11 @@ Registers
      - ``SNAPSHOT``
      - WO
      - 
-     - a write copies every counter into the values that reads return
+     - a write copies every counter into the values that reads return;
+       reads return 0
 
 Counters are 32 bits and wrap. They count from reset; reads of 0x10 to 0x1A
 return the copy made by the last write of ``SNAPSHOT``. An event in the same
 core cycle as the copy is counted in the next copy. Reads of unlisted
-addresses return 0, and writes to them do nothing.
+addresses return 0, and writes to them do nothing. Bits outside a field read 0
+and ignore writes.

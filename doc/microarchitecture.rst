@@ -211,7 +211,10 @@ Context table
 We keep the table in four ``ctx_way_ram`` macros, one a way, addressed by the
 set. A word holds the tag in bits 33 to 16 and ``E`` in bits 15 to 0, and a
 lookup reads the four ways of its set together. The gather forms the set index
-as the XOR of the eight bytes of {S_ID, D_ID, OX_ID}. The reset sweep writes
+as the XOR of the eight bytes of the 64-bit key {S_ID, D_ID, OX_ID}, and the
+18-bit tag as the XOR of key bits 17 to 0, 35 to 18 and 53 to 36 with key bits
+63 to 54 placed at tag bits 17 to 8. Two exchanges with equal index and tag
+share one context. The reset sweep writes
 the tag 0x3FFFF into every word to mark it invalid, so a key whose tag hash
 gives that value is looked up with 0x3FFFE.
 
