@@ -371,9 +371,10 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
 7. **Timeout.** A held frame that has waited ``TIMEOUT`` without release makes
    ``E`` jump to the smallest count held for its exchange. The counts skipped
    are added to ``LOST``. A timeout adds nothing to ``LOST`` while the frame
-   whose miss made the context is still held. The release rule then goes on from there. ``LOST`` counts skipped counts, so it
-   can include frames that left earlier because they were late, passed for
-   lack of a way, or belonged to a context that was since replaced.
+   whose miss made the context is still held. The release rule then goes on
+   from there. ``LOST`` counts skipped counts, so it can include frames that
+   left earlier because they were late, passed for lack of a way, or belonged
+   to a context that was since replaced.
 8. **No free way.** A frame that misses when all four ways of its set are in
    use (each has a frame held or not yet ended at the port output) passes
    through at once on stream *t* and is counted in ``NOWAY``.
