@@ -646,7 +646,7 @@ Registers
    * - 0x03
      - ``CONGEST``
      - RW
-     - 96
+     - 48
      - [7:0] congestion threshold in beats
    * - 0x04
      - ``TIMEOUT``

@@ -2499,6 +2499,8 @@ module amadora_rob_tb;
     longint delivered_before;
     bit [31:0] discarded_before;
 
+    stalled_member_case();
+
     // member 1 congested: a low threshold, and its credits come back slowly
     ring_write(8'h03, 32'd16);
     fabric_credit_gap[1] = 6;
@@ -2604,7 +2606,7 @@ module amadora_rob_tb;
     ring_expect(8'h00, 32'hFFFFFFFF, 32'h524F4201);
     ring_expect(8'h01, 32'hF, 32'hF);
     ring_expect(8'h02, 32'hFFFF, 32'h1111);
-    ring_expect(8'h03, 32'hFF, 32'd96);
+    ring_expect(8'h03, 32'hFF, 32'd48);
     ring_expect(8'h04, 32'hFFFF, 32'd256);
     ring_expect(8'h05, 32'h1F, 32'h1F);
     for (int a = 'h10; a <= 'h1A; a++)
@@ -2831,7 +2833,7 @@ module amadora_rob_tb;
           fail($sformatf("port_rx_ready rose %0d core cycles after the core reset, the sweep takes 256", sweep_cycles));
       end
       if (domain == "core")
-        ring_expect(8'h03, 32'hFF, 32'd96);
+        ring_expect(8'h03, 32'hFF, 32'd48);
       else
         ring_expect(8'h03, 32'hFF, 32'd80);
     end
@@ -2916,6 +2918,34 @@ module amadora_rob_tb;
              ring_out_symbols - symbols_start);
     ring_check_from = ring_cycle + 8;
     ring_expect(8'h00, 32'hFFFFFFFF, 32'h524F4201);
+  endtask
+
+  // CONGESTION AT THE RESET VALUES
+  // Member 2's fabric grants only its initial credits while two-word frames
+  // that hash to member 2 keep coming on stream 0. The member holds at most
+  // nine of them (72 beats), and the rest must be re-steered.
+  task automatic stalled_member_case();
+    bit [63:0] key;
+    fc_frame   frames [$];
+    fc_frame   f;
+    int        waiting;
+    fabric_hold_credit[2] = 1;
+    for (int i = 0; i < 24; i++) begin
+      key = key_for_member(2, weights_shadow);
+      f = make_frame(key[63:40], key[39:16], key[15:0], 16'(i), 64, 1'b1, 1'b0);
+      frames.push_back(f);
+      send_port(f, 0);
+    end
+    wait_ns(1500.0);
+    waiting = 0;
+    foreach (frames[i])
+      if (!ingress_member.exists(frames[i].id))
+        waiting++;
+    $display("stalled member 2: %0d of 24 frames still inside the block", waiting);
+    if (waiting > 9)
+      fail($sformatf("stalled member 2: %0d frames wait behind it, it holds at most 9", waiting));
+    fabric_hold_credit[2] = 0;
+    drain(3000.0);
   endtask
 
   // The neighbor on the port side resets under egress traffic, with

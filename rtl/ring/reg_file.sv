@@ -41,7 +41,7 @@ module reg_file
 
   localparam logic [3:0]  MEMBER_ENABLE_RESET = 4'hF;
   localparam logic [15:0] WEIGHTS_RESET       = 16'h1111;
-  localparam logic [7:0]  CONGEST_RESET       = 8'd96;
+  localparam logic [7:0]  CONGEST_RESET       = 8'd48;
   localparam logic [15:0] TIMEOUT_RESET       = 16'd256;
 
   // HANDSHAKE
