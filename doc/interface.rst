@@ -613,9 +613,19 @@ A packet that follows a cut packet by fewer than ten idle cycles may be
 refused (0xD or 0xE).
 
 A write takes effect in the core domain before the packet's last symbol leaves
-the node. A read returns the value of one core cycle. The status of a write is
-decided when it is issued, so a write reported 0x9 is lost if the core domain
-is reset in that cycle (the reset restores every register anyway).
+the node. A read returns the value of one core cycle.
+
+An access and a core reset resolve one way:
+
+* A write answered 0xD has no effect.
+* A write answered 0x9 takes effect, unless ``rst_core_n`` falls after the
+  edge that samples its symbol 4 and before its last symbol leaves. The reset
+  may then undo it.
+* A read during which ``rst_core_n`` falls, from the edge that samples its
+  symbol 0 until that symbol leaves, is refused (0xE) or answered 0xA with a
+  value from before the reset.
+* A packet whose symbol 0 is sampled fewer than ten cycles after
+  ``rst_core_n`` rises may be refused.
 
 Registers
 ---------

@@ -225,6 +225,38 @@ or, if no way of the set is invalid, when it has no frame held or not yet
 ended at the port output. Hits never move the pointer, even when they write
 ``E``.
 
+Register ring signals
+---------------------
+
+``ring_node`` reaches ``reg_file`` by a four-phase handshake with held data.
+Each side sees the other's flags through a ``sync_bit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``acc_req``, ``acc_write``, ``acc_addr[7:0]``, ``acc_wdata[31:0]``
+     - node to core: an access, held until ``acc_ack`` is seen
+   * - ``acc_ack``, ``acc_rdata[31:0]``
+     - core to node: the access is served, with its read data, held until
+       ``acc_req`` falls
+   * - ``reset_request``
+     - core to node: set by a core reset, held until ``reset_echo`` is seen
+   * - ``reset_echo``
+     - node to core: ``reset_request`` is seen and no access is open
+
+A core reset reaches the node as a handshake, in the same way as the FIFO
+resets, so that a reset shorter than a ring cycle is never missed. The core
+serves nothing while ``reset_request`` is high. When the node sees the
+request it drops its open access, which is refused unless its verdict has
+been given, and it raises the echo a cycle after ``acc_req`` falls, so the
+core never serves a request from before its reset. The node issues no access
+until the request and the echo are both low again. A write's verdict is given
+one ring cycle after it is issued, before any answer can come back, so a
+write reported 0x9 is lost when the request reaches the node after the
+verdict.
+
 Latency budgets
 ---------------
 

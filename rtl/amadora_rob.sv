@@ -245,7 +245,8 @@ module amadora_rob
   logic [31:0] acc_wdata;
   logic        acc_ack;
   logic [31:0] acc_rdata;
-  logic        core_active;
+  logic        reset_request;   // core reset, held until the node echoes it
+  logic        reset_echo;
 
   ring_node u_ring (
     .clk_ring      (ring_clock),
@@ -261,7 +262,8 @@ module amadora_rob
     .acc_wdata     (acc_wdata),
     .acc_ack       (acc_ack),
     .acc_rdata     (acc_rdata),
-    .core_active   (core_active)
+    .reset_request (reset_request),
+    .reset_echo    (reset_echo)
   );
 
   reg_file u_registers (
@@ -273,7 +275,8 @@ module amadora_rob
     .acc_wdata     (acc_wdata),
     .acc_ack       (acc_ack),
     .acc_rdata     (acc_rdata),
-    .core_active   (core_active),
+    .reset_request (reset_request),
+    .reset_echo    (reset_echo),
     .member_enable (member_enable),
     .weights       (weights),
     .congest       (congest),

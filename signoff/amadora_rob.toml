@@ -98,8 +98,8 @@ reason = "the end of the context sweep, a level that enables trunk_rx_ready"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.acc_req", "u_registers.acc_ack", "u_registers.core_active"]
-reason = "four-phase request and acknowledge of the register ring, and the core's reset state seen by the ring"
+from = ["u_ring.acc_req", "u_registers.acc_ack", "u_registers.reset_request", "u_ring.reset_echo"]
+reason = "four-phase request and acknowledge of the register ring, and the core's reset request and the node's echo of it, each held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"

@@ -2703,6 +2703,7 @@ module amadora_rob_tb;
     wait_port_ready(2000.0);
     ring_expect(8'h02, 32'hFFFF, 32'h1111);
     ring_expect(8'h05, 32'h10, 32'h10);
+    ring_core_resets();
   endtask
 
   // RESETS
@@ -2918,6 +2919,126 @@ module amadora_rob_tb;
              ring_out_symbols - symbols_start);
     ring_check_from = ring_cycle + 8;
     ring_expect(8'h00, 32'hFFFFFFFF, 32'h524F4201);
+  endtask
+
+  // REGISTER ACCESS ACROSS A CORE RESET
+  // rst_core_n goes low for width ns, start ns after the clk_ring edge at
+  // which the call is made. The release time is left alone, because
+  // port_rx_ready can still be high for a few cycles after a pulse this short.
+  task automatic core_reset_pulse(realtime start, realtime width);
+    fork
+      begin
+        #(start);
+        rst_core_n = 0;
+        core_reset_ns = $realtime;
+        #(width);
+        rst_core_n = 1;
+      end
+    join_none
+  endtask
+
+  function automatic void core_registers_reset();
+    model.clear();
+    member_enable_shadow = 4'hF;
+    weights_shadow = 16'h1111;
+    timeout_shadow = 16'd256;
+    set_timeout_bounds();
+  endfunction
+
+  // A write of TIMEOUT whose symbol 0 the node samples 4.2 to 4.8 ring
+  // cycles before rst_core_n falls for 0.3 to 4 ns. A write answered 0xD must
+  // leave TIMEOUT at its reset value, and one answered 0x9 may be undone by
+  // the reset. A read of TIMEOUT follows ten idle cycles behind the write,
+  // 10.4 to 11.8 ring cycles after rst_core_n rises, and must be served.
+  task automatic ring_reset_writes();
+    bit [47:0] packets [5];
+    int        gaps [5];
+    bit [47:0] write_reply;
+    bit [47:0] read_reply;
+    bit [31:0] value;
+    realtime   offset;
+    realtime   width;
+    int        refused;
+    refused = 0;
+    foreach (gaps[p])
+      gaps[p] = 1;
+    gaps[0] = 10;
+    for (int k = 0; k < 8; k++) begin
+      offset = 4.2 + 0.6 * real'(k) / 7.0;
+      width = 0.3 + 3.7 * real'((3 * k) % 8) / 7.0;
+      value = 32'h0140 + 32'(k);
+      packets = '{{ring_node_id, 4'h1, 8'h04, value}, {ring_node_id, 4'h2, 8'h04, 32'h0}, '0, '0, '0};
+
+      // symbol 0 is sampled two clk_ring edges after this one
+      @(posedge clk_ring);
+      core_reset_pulse((2.0 + offset) * ring_period, width);
+      ring_train(packets, gaps, 2);
+      core_registers_reset();
+      if (ring_replies.size() != 2) begin
+        fail($sformatf("ring: %0d packets came back from a write and a read across a core reset", ring_replies.size()));
+        continue;
+      end
+      write_reply = ring_replies.pop_front();
+      read_reply = ring_replies.pop_front();
+      if (read_reply[43:40] != 4'hA) begin
+        fail($sformatf("ring: read of TIMEOUT after a core reset answered %0h", read_reply[43:40]));
+      end else if (write_reply[43:40] == 4'hD) begin
+        refused++;
+        if (read_reply[15:0] != 16'd256)
+          fail($sformatf("ring: write of TIMEOUT %0.2f ring cycles before a core reset answered D, but TIMEOUT reads %0d",
+                         offset, read_reply[15:0]));
+      end else if (write_reply[43:40] == 4'h9) begin
+        if (read_reply[15:0] != value[15:0] && read_reply[15:0] != 16'd256)
+          fail($sformatf("ring: write of TIMEOUT %0.2f ring cycles before a core reset answered 9, but TIMEOUT reads %0d",
+                         offset, read_reply[15:0]));
+      end else begin
+        fail($sformatf("ring: write of TIMEOUT across a core reset answered %0h", write_reply[43:40]));
+      end
+    end
+    $display("ring writes across a core reset: %0d of 8 refused", refused);
+  endtask
+
+  // Reads of WEIGHTS with a core reset of 0.1 to 0.7 ns that falls anywhere
+  // from the sampling of symbol 0 until symbol 0 leaves. Each read must be
+  // refused, or answered with the value written before it.
+  task automatic ring_reset_reads();
+    bit [3:0]  reply_opcode;
+    bit [31:0] reply_data;
+    bit [31:0] value;
+    realtime   offset;
+    realtime   width;
+    int        served;
+    served = 0;
+    for (int k = 0; k < 30; k++) begin
+      offset = 0.25 * real'(k);
+      width = 0.1 + 0.6 * real'((7 * k) % 10) / 9.0;
+      value = 32'h2009 + 32'(k % 11);
+      ring_write(8'h02, value);
+
+      @(posedge clk_ring);
+      core_reset_pulse((2.0 + offset) * ring_period, width);
+      ring_access(ring_node_id, 4'h2, 8'h02, 32'h0, reply_opcode, reply_data);
+      core_registers_reset();
+      if (reply_opcode == 4'hA) begin
+        served++;
+        if (reply_data != value)
+          fail($sformatf("ring: read of WEIGHTS with a core reset %0.2f ring cycles after symbol 0 answered A with %08h, written %08h",
+                         offset, reply_data, value));
+      end else if (reply_opcode == 4'hE) begin
+        if (reply_data != 32'h0)
+          fail($sformatf("ring: refused read of WEIGHTS came back with data %08h", reply_data));
+      end else begin
+        fail($sformatf("ring: read of WEIGHTS across a core reset answered %0h", reply_opcode));
+      end
+    end
+    $display("ring reads across a core reset: %0d of 30 served", served);
+  endtask
+
+  task automatic ring_core_resets();
+    ring_reset_writes();
+    ring_reset_reads();
+    wait_port_ready(2000.0);
+    ring_expect(8'h02, 32'hFFFF, 32'h1111);
   endtask
 
   // CONGESTION AT THE RESET VALUES

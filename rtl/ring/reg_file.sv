@@ -12,7 +12,8 @@ module reg_file
   input  logic [31:0] acc_wdata,
   output logic        acc_ack,
   output logic [31:0] acc_rdata,
-  output logic        core_active,
+  output logic        reset_request,
+  input  logic        reset_echo,
 
   // CONFIGURATION
   output logic [3:0]  member_enable,
@@ -46,6 +47,7 @@ module reg_file
 
   // HANDSHAKE
   logic req_seen;
+  logic echo_seen;
   logic access;
 
   sync_bit #(.RESET_VALUE(1'b0)) u_sync_req (
@@ -55,15 +57,28 @@ module reg_file
     .q     (req_seen)
   );
 
-  // acc_write, acc_addr and acc_wdata are held by the ring node while acc_req is high
-  assign access = req_seen && !acc_ack;
+  sync_bit #(.RESET_VALUE(1'b0)) u_sync_echo (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (reset_echo),
+    .q     (echo_seen)
+  );
 
+  // acc_write, acc_addr and acc_wdata are held by the ring node while acc_req is high
+  assign access = req_seen && !acc_ack && !reset_request;
+
+  // A core reset raises reset_request and holds it until the node echoes
+  // it, so the node sees even a reset shorter than a ring cycle. Nothing is
+  // served meanwhile. The node drops the open access before it echoes, so a
+  // request that stood before the reset is never served after it.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      acc_ack     <= 1'b0;
-      core_active <= 1'b0;
+      acc_ack       <= 1'b0;
+      reset_request <= 1'b1;
     end else begin
-      core_active <= 1'b1;
+      if (echo_seen) begin
+        reset_request <= 1'b0;
+      end
       if (access) begin
         acc_ack <= 1'b1;
       end else if (!req_seen) begin

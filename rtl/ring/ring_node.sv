@@ -17,7 +17,8 @@ module ring_node (
   output logic [31:0] acc_wdata,
   input  logic        acc_ack,
   input  logic [31:0] acc_rdata,
-  input  logic        core_active
+  input  logic        reset_request,
+  output logic        reset_echo
 );
 
   localparam int STAGES = 8;
@@ -39,6 +40,7 @@ module ring_node (
 
   // SYNCHRONIZERS
   logic ack_seen;
+  logic core_reset_seen;
   logic core_ok;
 
   sync_bit #(.RESET_VALUE(1'b0)) u_sync_ack (
@@ -48,11 +50,12 @@ module ring_node (
     .q     (ack_seen)
   );
 
-  sync_bit #(.RESET_VALUE(1'b0)) u_sync_core_active (
+  // The core counts as in reset until the node has seen otherwise.
+  sync_bit #(.RESET_VALUE(1'b1)) u_sync_core_reset (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
-    .d     (core_active),
-    .q     (core_ok)
+    .d     (reset_request),
+    .q     (core_reset_seen)
   );
 
   // SYMBOL PIPELINE
@@ -215,6 +218,21 @@ module ring_node (
   logic          issue_read;
   logic          issue_write;
   logic          read_answered;
+
+  // CORE RESET
+  // The echo rises a cycle after an open access has dropped acc_req, so the
+  // core sees the request fall before it serves again. The node issues
+  // nothing until the core has dropped its reset request and the echo is
+  // down again.
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      reset_echo <= 1'b0;
+    end else begin
+      reset_echo <= core_reset_seen && state != ACC_BUSY;
+    end
+  end
+
+  assign core_ok = !core_reset_seen && !reset_echo;
 
   assign answered      = state == ACC_BUSY && ack_seen;
   assign abandon       = state == ACC_BUSY && !ack_seen && !core_ok;
