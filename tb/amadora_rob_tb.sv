@@ -1626,6 +1626,93 @@ module amadora_rob_tb;
                        ingress_member.exists(probes[i].id) ? ingress_member[probes[i].id] : -1, expected[i]));
   endtask
 
+  // INGRESS STEERING
+  // Two-word frames with random keys on all four streams must keep the
+  // ingress at one word per core cycle.
+  bit two_word_ingress_running = 0;
+
+  task automatic two_word_ingress();
+    longint in_words;
+    longint out_words;
+    longint cycles;
+    two_word_ingress_running = 1;
+    fork
+      while (two_word_ingress_running) begin
+        for (int s = 0; s < 4; s++)
+          while (port_backlog(s) < 2) begin
+            bit [63:0] key;
+            key = random_key();
+            send_port(make_frame(key[63:40], key[39:16], key[15:0], 16'(source.next()), 64, 1'b1, 1'b0), s);
+          end
+        @(posedge clk_core);
+      end
+    join_none
+    wait_core(600);
+    measure_window(4200, in_words, out_words, cycles);
+    two_word_ingress_running = 0;
+    $display("FIGURE two_word_ingress_permille %0d", permille(in_words, cycles));
+    if (permille(in_words, cycles) < 1000)
+      fail($sformatf("two-word frames: ingress moved %0d per mille, expected 1000", permille(in_words, cycles)));
+    drain(4000.0);
+  endtask
+
+  // Frame A of stream 1 goes to member 1, and frame B right behind it hashes
+  // to member 3, which is congested at a CONGEST of 40. Member 0 carries a
+  // long frame of stream 0 and member 2 holds 24 beats behind withheld
+  // credits, so B must take member 1, which holds only its own stream's
+  // frame A. The offsets of A's length and of its start against the long
+  // frame move B's first word over the cycles around A's last one.
+  task automatic freed_member_case();
+    bit [31:0] congest_before;
+    bit [63:0] key;
+    fc_frame   long_frame;
+    fc_frame   frame_a;
+    fc_frame   frames_b [$];
+    int        missed;
+    string     seen;
+    ring_read(8'h03, congest_before);
+    ring_write(8'h03, 32'd40);
+    fabric_hold_credit[2] = 1;
+    fabric_hold_credit[3] = 1;
+    key = key_for_member(2, weights_shadow);
+    send_port(make_frame(key[63:40], key[39:16], key[15:0], 16'd0, 8 * (64 + 24), 1'b1, 1'b0), 2);
+    key = key_for_member(3, weights_shadow);
+    send_port(make_frame(key[63:40], key[39:16], key[15:0], 16'd0, 8 * (64 + 48), 1'b1, 1'b0), 3);
+    wait_ns(300.0);
+
+    for (int trial = 0; trial < 12; trial++) begin
+      key = key_for_member(0, weights_shadow);
+      long_frame = make_frame(key[63:40], key[39:16], key[15:0], 16'(trial), 2176, 1'b1, 1'b0);
+      send_port(long_frame, 0);
+      wait_ns(20.0 + core_period * (trial % 4));
+      key = key_for_member(1, weights_shadow);
+      frame_a = make_frame(key[63:40], key[39:16], key[15:0], 16'(trial), 64 + 32 * (trial % 3), 1'b1, 1'b0);
+      send_port(frame_a, 1);
+      key = key_for_member(3, weights_shadow);
+      frames_b.push_back(make_frame(key[63:40], key[39:16], key[15:0], 16'(trial), 64, 1'b1, 1'b0));
+      send_port(frames_b[trial], 1);
+      for (int wait_step = 0; wait_step < 200 && ingress_pending.exists(long_frame.id); wait_step++)
+        wait_ns(2.0);
+    end
+
+    // frames held behind the credits leave before the members are checked
+    fabric_hold_credit[2] = 0;
+    fabric_hold_credit[3] = 0;
+    ring_write(8'h03, congest_before);
+    drain(4000.0);
+    missed = 0;
+    seen = "";
+    foreach (frames_b[trial])
+      if (!ingress_member.exists(frames_b[trial].id) || ingress_member[frames_b[trial].id] != 1) begin
+        missed++;
+        seen = {seen, $sformatf(" %0d", ingress_member.exists(frames_b[trial].id) ? ingress_member[frames_b[trial].id] : -1)};
+      end
+    if (missed > 0)
+      fail($sformatf("freed member: frame B went to member%s in %0d of 12 trials, expected member 1", seen, missed));
+    else
+      $display("freed member: frame B went to member 1 in 12 of 12 trials");
+  endtask
+
   task automatic latency_probes();
     fc_frame f;
     bit [63:0] key;
@@ -1693,6 +1780,7 @@ module amadora_rob_tb;
     longint in_words;
     longint out_words;
     longint cycles;
+    two_word_ingress();
     port_enable = 0;
     new_pools();
     egress_fixed_length = 64;
@@ -2590,6 +2678,7 @@ module amadora_rob_tb;
       member_cut_case(member, 1'b1);
       member_cut_case(member, 1'b0);
     end
+    freed_member_case();
   endtask
 
   // RING
