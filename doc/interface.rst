@@ -401,11 +401,12 @@ The reorder buffer has 256 pages of 256 bytes (8 words). The window has
 Throughput
 ~~~~~~~~~~
 
-Each direction moves one 256-bit word per core cycle when exchanges are spread
-evenly over the trunks: uniformly hashed exchanges on four port streams in
-ingress, and frames arriving in order on all four trunks in egress, with all
-credits available. Stream 4 and the cut-through streams share the one word per
-core cycle of the port output.
+Each direction moves one 256-bit word per core cycle, for frames of every
+length from 64 to 2176 bytes, when exchanges are spread evenly over the
+trunks: uniformly hashed exchanges on four port streams in ingress, and frames
+arriving in order on all four trunks in egress, with all credits available.
+Stream 4 and the cut-through streams share the one word per core cycle of the
+port output.
 
 Latency
 ~~~~~~~

@@ -123,6 +123,26 @@ Ingress signals
      - link down (synchronized) or enable cleared; the staging ends the open
        frame with error and discards until the next sof
 
+The steer grants one word a cycle from requests that each stream formed in
+the cycle before. The choice of member for a frame's first word (hash check,
+least fill, next-best member) uses the live eligible, occupied and congested
+bits, and only the pairwise fill comparisons are registered. Because the
+request does not yet know the grant made in its own cycle, it is registered
+in four forms, and the arbiter takes the one that fits what that grant did to
+its member:
+
+* no word sent: the request as it stands;
+* a word sent to a member that stays open (plain): a send to the same member
+  needs a spare slot, one more than the words in flight need;
+* a frame started on a member: a start that targeted it goes to the
+  next-best member;
+* a frame ended on a member: a start goes there instead if it is the hashed
+  member, or if the start is re-steered and that member has less fill, and
+  needs its spare slot.
+
+The stream of the last grant is not granted, because its head had not yet
+moved. Up to two words can be in flight to one member.
+
 Egress signals
 --------------
 
