@@ -54,6 +54,7 @@ module ingress_buffer (
   // POINTERS
   logic [2:0] write_ptr [4];
   logic [2:0] read_ptr [4];
+  logic [3:0] head_slot [4];             // read_ptr[1:0] one-hot, for the head view
   logic [2:0] open_words [4];            // words of the unfinished frame held here
   logic [3:0] open_frame;                // sof written, eof not yet
   logic [3:0] pending_cut;
@@ -147,6 +148,7 @@ module ingress_buffer (
       for (int stream = 0; stream < 4; stream++) begin
         write_ptr[stream]  <= '0;
         read_ptr[stream]   <= '0;
+        head_slot[stream]  <= 4'b0001;
         open_words[stream] <= '0;
       end
       open_frame  <= '0;
@@ -154,6 +156,9 @@ module ingress_buffer (
     end else begin
       for (int stream = 0; stream < 4; stream++) begin
         read_ptr[stream] <= read_ptr[stream] + {2'b00, read_advance[stream]};
+        if (read_advance[stream]) begin
+          head_slot[stream] <= {head_slot[stream][2:0], head_slot[stream][3]};
+        end
 
         if (stream_write[stream]) begin
           write_ptr[stream] <= write_ptr[stream] + 3'd1;
@@ -187,15 +192,26 @@ module ingress_buffer (
   end
 
   // HEAD VIEW
+  // The entry fields are selected by a one-hot copy of the read pointer,
+  // because the steer's requests are formed from them in the same cycle.
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
-      head_valid[stream]           = words_held[stream] != 3'd0;
-      head_index[2*stream +: 2]    = read_ptr[stream][1:0];
-      head_sof[stream]             = entry_sof[{2'(stream), read_ptr[stream][1:0]}];
-      head_eof[stream]             = entry_eof[{2'(stream), read_ptr[stream][1:0]}];
-      head_member[2*stream +: 2]   = entry_member[{2'(stream), read_ptr[stream][1:0]}];
-      head_known[stream]           = entry_known[{2'(stream), read_ptr[stream][1:0]}];
-      head_none[stream]            = entry_none[{2'(stream), read_ptr[stream][1:0]}];
+      head_valid[stream]         = words_held[stream] != 3'd0;
+      head_index[2*stream +: 2]  = read_ptr[stream][1:0];
+      head_sof[stream]           = 1'b0;
+      head_eof[stream]           = 1'b0;
+      head_member[2*stream +: 2] = '0;
+      head_known[stream]         = 1'b0;
+      head_none[stream]          = 1'b0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (head_slot[stream][slot]) begin
+          head_sof[stream]           = head_sof[stream] | entry_sof[4*stream + slot];
+          head_eof[stream]           = head_eof[stream] | entry_eof[4*stream + slot];
+          head_member[2*stream +: 2] = head_member[2*stream +: 2] | entry_member[4*stream + slot];
+          head_known[stream]         = head_known[stream] | entry_known[4*stream + slot];
+          head_none[stream]          = head_none[stream] | entry_none[4*stream + slot];
+        end
+      end
     end
   end
 
