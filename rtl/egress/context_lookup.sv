@@ -145,7 +145,18 @@ module context_lookup
   logic        drain;
   logic [7:0]  grant_index;
 
-  assign eligible = lk_req & ~cut_full;
+  // TIMEOUT ORDER
+  // A timeout read enters only when no lookup of its set is ahead of it in
+  // the pipeline, so every frame held before its jump is in its lowest count.
+  // After 16 cycles of waiting it goes ahead of the gathers, and those of its
+  // set wait, so that a busy exchange cannot hold it back.
+  logic       to_set_busy;
+  logic [3:0] to_wait;
+  logic       to_urgent;
+  logic [3:0] to_set_match;
+
+  assign to_urgent = (to_wait == 4'd15);
+  assign eligible  = lk_req & ~cut_full & ~(to_urgent ? to_set_match : 4'd0);
 
   always_comb begin
     grant_any   = 1'b0;
@@ -161,15 +172,17 @@ module context_lookup
   // Lookups stop while the queue is half full. Four lookups in the pipeline
   // and the release loop can still push after that, so eight entries hold them.
   logic lookup_slot;
+  logic grant_gather;
 
   assign lookup_slot   = table_ready && (wbq_fill < 4'd4);
-  assign grant_timeout = lookup_slot && !grant_any && to_lk_req;
-  assign tbl_rd_en     = lookup_slot && (grant_any || to_lk_req);
+  assign grant_timeout = lookup_slot && to_lk_req && !to_set_busy && (!grant_any || to_urgent);
+  assign grant_gather  = lookup_slot && grant_any && !grant_timeout;
+  assign tbl_rd_en     = grant_gather || grant_timeout;
   assign drain         = table_ready && !tbl_rd_en && (wbq_fill != 4'd0);
 
   always_comb begin
     lk_ack = 4'd0;
-    if (lookup_slot && grant_any)
+    if (grant_gather)
       lk_ack[grant_trunk] = 1'b1;
   end
 
@@ -179,7 +192,7 @@ module context_lookup
   always_ff @(posedge clk_core) begin
     if (!rst_core_n)
       arb_pointer <= 2'd0;
-    else if (lookup_slot && grant_any)
+    else if (grant_gather)
       arb_pointer <= grant_trunk + 2'd1;
   end
 
@@ -691,6 +704,29 @@ module context_lookup
       default:   d_write_next <= l3_seq_next;
     endcase
   end
+
+  // TIMEOUT SET IN FLIGHT
+  // Formed a cycle ahead from the stages that will be L1 to D at the grant.
+  // The timeout's slot is set several cycles before its request rises.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      to_set_busy <= 1'b0;
+      to_wait     <= 4'd0;
+    end else begin
+      to_set_busy <= (grant_gather && (grant_index == to_lk_slot[9:2])) ||
+                     (l1_valid && !l1_timeout && (l1_set == to_lk_slot[9:2])) ||
+                     (l2_valid && !l2_timeout && (l2_set == to_lk_slot[9:2])) ||
+                     (l3_valid && !l3_timeout && (l3_set == to_lk_slot[9:2]));
+      if (!to_lk_req || grant_timeout)
+        to_wait <= 4'd0;
+      else if (!to_urgent)
+        to_wait <= to_wait + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    for (int t = 0; t < 4; t++)
+      to_set_match[t] <= (lk_index[8*t +: 8] == to_lk_slot[9:2]);
 
   // D STAGE OUTPUTS
   always_comb begin

@@ -334,13 +334,12 @@ module egress_path
   logic                    head_error;
   logic                    free_valid;
   logic [7:0]              free_entry;
-  logic                    step;
-  logic [7:0]              scan_entry;
-  logic                    scan_live;
-  logic                    scan_expired;
-  logic                    scan_miss;
-  logic [9:0]              scan_slot;
-  logic [15:0]             scan_seq;
+  logic                      step;
+  logic [WINDOW_DEPTH-1:0]    entry_live;
+  logic [WINDOW_DEPTH-1:0]    entry_expired;
+  logic [WINDOW_DEPTH-1:0]    entry_miss;
+  logic [10*WINDOW_DEPTH-1:0] entry_slot;
+  logic [16*WINDOW_DEPTH-1:0] entry_seq;
 
   logic                    wr_head_valid;
   logic [7:0]              wr_head_entry;
@@ -385,12 +384,11 @@ module egress_path
     .free_valid      (free_valid),
     .free_entry      (free_entry),
     .step            (step),
-    .scan_entry      (scan_entry),
-    .scan_live       (scan_live),
-    .scan_expired    (scan_expired),
-    .scan_miss       (scan_miss),
-    .scan_slot       (scan_slot),
-    .scan_seq        (scan_seq),
+    .entry_live      (entry_live),
+    .entry_expired   (entry_expired),
+    .entry_miss      (entry_miss),
+    .entry_slot      (entry_slot),
+    .entry_seq       (entry_seq),
     .probe_set       (probe_set),
     .probe_busy      (win_busy),
     .probe_matched   (win_matched),
@@ -406,6 +404,7 @@ module egress_path
   logic [9:0]    to_bc_slot;
   logic [17:0]   to_bc_tag;
   logic [15:0]   to_bc_count;
+  logic          to_bc_behind;
   logic          to_bc_ack;
   logic          rel_valid;
   logic [7:0]    rel_page;
@@ -435,6 +434,7 @@ module egress_path
     .to_bc_slot   (to_bc_slot),
     .to_bc_tag    (to_bc_tag),
     .to_bc_count  (to_bc_count),
+    .to_bc_behind (to_bc_behind),
     .to_bc_ack    (to_bc_ack),
     .bc_valid     (bc_valid),
     .bc_slot      (bc_slot),
@@ -480,12 +480,16 @@ module egress_path
     .rst_core_n   (rst_core_n),
     .timeout_step (timeout_step),
     .step         (step),
-    .scan_entry   (scan_entry),
-    .scan_live    (scan_live),
-    .scan_expired (scan_expired),
-    .scan_miss    (scan_miss),
-    .scan_slot    (scan_slot),
-    .scan_seq     (scan_seq),
+    .entry_live   (entry_live),
+    .entry_expired(entry_expired),
+    .entry_miss   (entry_miss),
+    .entry_slot   (entry_slot),
+    .entry_seq    (entry_seq),
+    .log_valid    (log_valid),
+    .log_slot     (log_slot),
+    .log_seq      (log_seq),
+    .log_matched  (log_matched),
+    .log_miss     (log_miss),
     .to_lk_req    (to_lk_req),
     .to_lk_slot   (to_lk_slot),
     .to_lk_seq    (to_lk_seq),
@@ -497,6 +501,7 @@ module egress_path
     .to_bc_slot   (to_bc_slot),
     .to_bc_tag    (to_bc_tag),
     .to_bc_count  (to_bc_count),
+    .to_bc_behind (to_bc_behind),
     .to_bc_ack    (to_bc_ack),
     .ev_lost      (ev_lost),
     .ev_lost_count(ev_lost_count)

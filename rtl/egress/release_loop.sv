@@ -19,6 +19,7 @@ module release_loop #(
   input  logic [9:0]         to_bc_slot,
   input  logic [17:0]        to_bc_tag,
   input  logic [15:0]        to_bc_count,
+  input  logic               to_bc_behind,
   output logic               to_bc_ack,
 
   // WINDOW COMPARE AND SELECT
@@ -136,11 +137,16 @@ module release_loop #(
   logic             take_chain;
   logic             take_queue;
   logic             take_timeout;
+  logic             bc_behind;
+  logic             sel_behind;
 
-  assign loop_free    = !compare_stage && (!select_stage || !sel_found);
-  assign take_chain   = select_stage && sel_found;
-  assign take_queue   = loop_free && (bq_fill != 0);
-  assign take_timeout = loop_free && (bq_fill == 0) && to_bc_req;
+  // A timeout goes ahead of the queue, which keeps its delay to the two
+  // cycles of a chain step. A count behind E is released alone, with no
+  // context write and no chain, so that E never moves back.
+  assign loop_free    = !compare_stage && (!select_stage || !sel_found || sel_behind);
+  assign take_chain   = select_stage && sel_found && !sel_behind;
+  assign take_timeout = loop_free && to_bc_req;
+  assign take_queue   = loop_free && !to_bc_req && (bq_fill != 0);
   assign bq_pop       = take_queue;
   assign to_bc_ack    = take_timeout;
 
@@ -152,6 +158,13 @@ module release_loop #(
       compare_stage <= take_chain || take_queue || take_timeout;
       select_stage  <= compare_stage;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      bc_behind <= 1'b0;
+    else
+      bc_behind <= take_timeout && to_bc_behind;
   end
 
   always_ff @(posedge clk_core) begin
@@ -171,6 +184,13 @@ module release_loop #(
   end
 
   assign bc_valid = compare_stage;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      sel_behind <= 1'b0;
+    else
+      sel_behind <= compare_stage && bc_behind;
+  end
 
   always_ff @(posedge clk_core) begin
     if (compare_stage) begin
@@ -213,7 +233,7 @@ module release_loop #(
     if (!rst_core_n)
       cw_valid <= 1'b0;
     else
-      cw_valid <= sel_found;
+      cw_valid <= sel_found && !sel_behind;
   end
 
   always_ff @(posedge clk_core) begin

@@ -43,12 +43,11 @@ module reorder_window #(
 
   // TIMEOUT
   input  logic               step,
-  input  logic [7:0]         scan_entry,
-  output logic               scan_live,
-  output logic               scan_expired,
-  output logic               scan_miss,
-  output logic [9:0]         scan_slot,
-  output logic [15:0]        scan_seq,
+  output logic [DEPTH-1:0]   entry_live,
+  output logic [DEPTH-1:0]   entry_expired,
+  output logic [DEPTH-1:0]   entry_miss,
+  output logic [10*DEPTH-1:0] entry_slot,
+  output logic [16*DEPTH-1:0] entry_seq,
 
   // PROBE OF ONE SET
   input  logic [7:0]         probe_set,
@@ -135,6 +134,13 @@ module reorder_window #(
                           (logged && log_hits_broadcast);
 
     assign avail[i] = !valid[i] && !logged;
+
+    // entry state for the timeout search
+    assign entry_live[i]            = valid[i] && !matched[i];
+    assign entry_expired[i]         = expired[i];
+    assign entry_miss[i]            = miss[i];
+    assign entry_slot[10*i +: 10]   = slot[i];
+    assign entry_seq[16*i +: 16]    = seq[i];
   end
 
   assign log_hits_broadcast = bc_valid && !log_matched &&
@@ -172,23 +178,6 @@ module reorder_window #(
         head_words    = words[i];
         head_bytes    = bytes[i];
         head_error    = error[i];
-      end
-    end
-  end
-
-  always_comb begin
-    scan_live    = 1'b0;
-    scan_expired = 1'b0;
-    scan_miss    = 1'b0;
-    scan_slot    = 10'd0;
-    scan_seq     = 16'd0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (scan_entry == 8'(i)) begin
-        scan_live    = valid[i] && !matched[i];
-        scan_expired = expired[i];
-        scan_miss    = miss[i];
-        scan_slot    = slot[i];
-        scan_seq     = seq[i];
       end
     end
   end
