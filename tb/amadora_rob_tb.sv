@@ -1995,6 +1995,11 @@ module amadora_rob_tb;
     expect_delta(6, 16, "LOST", "MC1");
     expect_delta(7, 0, "LATE", "MC1");
 
+    lookup_race_case();
+    restart_behind_case();
+    duplicate_behind_case();
+    timeouts_together();
+
     // frame stuck behind a stopped trunk past its timeout passes as late
     ring_write(8'h04, 32'd256);
     exchange_key = random_key();
@@ -2444,6 +2449,220 @@ module amadora_rob_tb;
         late_runs += int'(late);
       end
     $display("MC5: count 5 passed as late at %0d offsets, the first coarse one %0d", late_runs, offset);
+  endtask
+
+  // TIMEOUT JUMP AND LOOKUPS OF THE EXCHANGE
+  // Count 3 is held behind lost count 1, and count 2 arrives on another trunk
+  // at a moment around count 3's timeout. Either the timeout comes first (E
+  // jumps to 3, count 2 passes as late, LOST + 2) or the lookup does (E jumps
+  // to 2, counts 2 and 3 leave on stream 4 in order, LOST + 1). Count 4 then
+  // cuts through. The counters are read once for the whole sweep.
+  task automatic lookup_race(int offset, inout int timeout_first, inout int lookup_first);
+    fc_frame two;
+    fc_frame three;
+    fc_frame four;
+    fc_frame frames [$];
+    exchange_key = random_key();
+    send_in_order(0, 0, 0, 64);
+    wait_egress_idle(500.0, "lookup race opening");
+    three = exchange_frame(3, 64);
+    three.own_check = 1;
+    two = exchange_frame(2, 64);
+    two.own_check = 1;
+    send_trunk(three, 1);
+    wait_core(offset);
+    send_trunk(two, 2);
+    frames.push_back(two);
+    frames.push_back(three);
+    wait_frames_left(frames, 2.0 * model.timeout_max_ns + 500.0, $sformatf("lookup race at offset %0d", offset));
+    four = exchange_frame(4, 64);
+    four.own_check = 1;
+    send_trunk(four, 3);
+    wait_egress_idle(2.0 * model.timeout_max_ns + 500.0, $sformatf("lookup race at offset %0d, count 4", offset));
+    if (two.out_stream == 2 && three.out_stream == 4)
+      timeout_first++;
+    else if (two.out_stream == 4 && three.out_stream == 4 && two.out_start_ns < three.out_start_ns)
+      lookup_first++;
+    else
+      fail($sformatf("lookup race at offset %0d: counts 2 and 3 left on streams %0d and %0d, at %.3f and %.3f ns",
+                     offset, two.out_stream, three.out_stream, two.out_start_ns, three.out_start_ns));
+    if (four.out_stream != 3)
+      fail($sformatf("lookup race at offset %0d: in-order count 4 left on stream %0d after %.1f ns, it must cut through",
+                     offset, four.out_stream, four.out_start_ns - four.arrive_ns));
+  endtask
+
+  task automatic lookup_race_case();
+    int timeout_first;
+    int lookup_first;
+    bit [31:0] lost_before;
+    bit [31:0] late_before;
+    bit [31:0] lost_after;
+    bit [31:0] late_after;
+    timeout_first = 0;
+    lookup_first = 0;
+    ring_write(8'h04, 32'd4);
+    read_counter(6, lost_before);
+    ring_read(8'h17, late_before);
+    for (int moment = 0; moment < 32; moment++)
+      lookup_race(40 + 4 * moment, timeout_first, lookup_first);
+    read_counter(6, lost_after);
+    ring_read(8'h17, late_after);
+    if (lost_after - lost_before != 32'(2 * timeout_first + lookup_first) || late_after - late_before != 32'(timeout_first))
+      fail($sformatf("lookup race: LOST rose by %0d and LATE by %0d, expected %0d and %0d from %0d timeouts first and %0d lookups first",
+                     lost_after - lost_before, late_after - late_before, 2 * timeout_first + lookup_first,
+                     timeout_first, timeout_first, lookup_first));
+    $display("lookup race: timeout first at %0d moments, lookup first at %0d", timeout_first, lookup_first);
+    model.lost += longint'(lost_after - lost_before);
+    model.late += longint'(late_after - late_before);
+    ring_write(8'h04, 32'd16);
+  endtask
+
+  // A miss holds count S, and an opening frame S + 5 restarts the exchange
+  // ahead of it. At its timeout S leaves on stream 4, behind E, so E and
+  // LOST stay as they are and S + 8 cuts through.
+  task automatic restart_behind_case();
+    fc_frame missed;
+    fc_frame restart;
+    fc_frame next_frame;
+    fc_frame frames [$];
+    bit [15:0] first;
+    ring_write(8'h04, 32'd8);
+    for (int round = 0; round < 4; round++) begin
+      exchange_key = random_key();
+      first = 16'(source.range(300, 65000));
+      missed = exchange_frame(first, 64);
+      send_trunk(missed, 1);
+      while (missed.arrive_ns == 0)
+        wait_ns(5.0);
+      wait_ns(15.0);
+      restart = make_frame(exchange_key[63:40], exchange_key[39:16], exchange_key[15:0], first + 16'd5, 64, 1'b0, 1'b1);
+      frames.delete();
+      frames.push_back(missed);
+      frames.push_back(restart);
+      send_trunk(restart, 2);
+      for (int count = 6; count <= 7; count++) begin
+        frames.push_back(exchange_frame(first + 16'(count), 64));
+        send_trunk(frames[frames.size() - 1], 2);
+      end
+      wait_frames_left(frames, model.timeout_max_ns + 500.0, $sformatf("restart behind E, round %0d", round));
+      next_frame = exchange_frame(first + 16'd8, 64);
+      send_trunk(next_frame, 3);
+      wait_egress_idle(model.timeout_max_ns + 500.0, $sformatf("restart behind E, round %0d, count S + 8", round));
+      if (missed.out_stream != 4 || next_frame.out_stream != 3)
+        fail($sformatf("restart behind E, round %0d: count S left on stream %0d and S + 8 on stream %0d after %.1f ns, S + 8 must cut through",
+                       round, missed.out_stream, next_frame.out_stream, next_frame.out_start_ns - next_frame.arrive_ns));
+    end
+    ring_write(8'h04, 32'd16);
+  endtask
+
+  // Two copies of count 3 are held, counts 1 to 4 then leave in order, and
+  // the copy left behind leaves at its timeout without moving E back from 5.
+  task automatic duplicate_behind_case();
+    fc_frame copies [2];
+    fc_frame counts [$];
+    fc_frame five;
+    fc_frame frames [$];
+    bit [31:0] lost_before;
+    bit [31:0] lost_after;
+    ring_write(8'h04, 32'd8);
+    read_counter(6, lost_before);
+    for (int round = 0; round < 4; round++) begin
+      exchange_key = random_key();
+      send_in_order(0, 0, 0, 64);
+      wait_egress_idle(500.0, "duplicate opening");
+      frames.delete();
+      for (int copy = 0; copy < 2; copy++) begin
+        copies[copy] = exchange_frame(3, 64);
+        copies[copy].own_check = 1;
+        send_trunk(copies[copy], 1 + copy);
+        frames.push_back(copies[copy]);
+      end
+      while (copies[1].arrive_ns == 0)
+        wait_ns(5.0);
+      wait_ns(15.0);
+      counts.delete();
+      for (int count = 1; count <= 4; count++) begin
+        if (count != 3) begin
+          counts.push_back(exchange_frame(16'(count), 64));
+          counts[counts.size() - 1].own_check = 1;
+          frames.push_back(counts[counts.size() - 1]);
+          send_trunk(counts[counts.size() - 1], count == 4 ? 3 : 0);
+        end
+      end
+      wait_frames_left(frames, model.timeout_max_ns + 500.0, $sformatf("duplicate behind E, round %0d", round));
+      five = exchange_frame(5, 64);
+      five.own_check = 1;
+      send_trunk(five, 1);
+      wait_egress_idle(model.timeout_max_ns + 500.0, $sformatf("duplicate behind E, round %0d, count 5", round));
+      if (counts[1].out_start_ns < counts[0].out_start_ns || counts[2].out_start_ns < counts[1].out_start_ns
+          || (copies[0].out_start_ns > counts[2].out_start_ns && copies[1].out_start_ns > counts[2].out_start_ns))
+        fail($sformatf("duplicate behind E, round %0d: counts 1 to 4 did not leave in order", round));
+      if (copies[0].out_stream != 4 || copies[1].out_stream != 4 || five.out_stream != 1)
+        fail($sformatf("duplicate behind E, round %0d: the copies of count 3 left on streams %0d and %0d, count 5 on stream %0d after %.1f ns, count 5 must cut through",
+                       round, copies[0].out_stream, copies[1].out_stream, five.out_stream, five.out_start_ns - five.arrive_ns));
+    end
+    read_counter(6, lost_after);
+    if (lost_after != lost_before)
+      fail($sformatf("duplicate behind E: LOST rose by %0d, expected 0", lost_after - lost_before));
+    ring_write(8'h04, 32'd16);
+  endtask
+
+  // Forty exchanges each hold one frame behind a lost count, arriving back
+  // to back, so their timeouts fall due together. Each frame must leave
+  // within 16 steps of its arrival plus the latency of a release, or within
+  // the service of one timeout after the frame before it.
+  task automatic timeouts_together();
+    localparam int exchanges = 40;
+    bit [63:0] keys [exchanges];
+    fc_frame   held [exchanges];
+    fc_frame   frames [$];
+    realtime   service_ns;
+    realtime   lone_ns;
+    realtime   previous_ns;
+    realtime   worst_ns;
+    bit [31:0] lost_before;
+    bit [31:0] lost_after;
+    ring_write(8'h04, 32'd8);
+    read_counter(6, lost_before);
+    service_ns = 16.0 * core_period;
+    lone_ns = (16.0 * 8.0 + 48.0) * core_period;
+    for (int k = 0; k < exchanges; k++) begin
+      exchange_key = random_key();
+      keys[k] = exchange_key;
+      send_trunk(exchange_frame(0, 64), k % 4);
+    end
+    wait_egress_idle(2000.0, "openings of timeouts together");
+    for (int k = 0; k < exchanges; k++) begin
+      exchange_key = keys[k];
+      held[k] = exchange_frame(2, 64);
+      held[k].own_check = 1;
+      send_trunk(held[k], k % 4);
+      frames.push_back(held[k]);
+    end
+    wait_frames_left(frames, 20000.0, "timeouts together");
+    frames.sort(f) with (f.out_start_ns);
+    previous_ns = 0;
+    worst_ns = 0;
+    foreach (frames[i]) begin
+      realtime allowed;
+      allowed = frames[i].arrive_ns + lone_ns;
+      if (previous_ns + service_ns > allowed)
+        allowed = previous_ns + service_ns;
+      if (frames[i].out_stream != 4 || frames[i].out_start_ns > allowed + 0.001
+          || frames[i].out_start_ns - frames[i].arrive_ns < model.timeout_min_ns)
+        fail($sformatf("timeouts together: held frame %0d left on stream %0d %.1f ns after its arrival and %.1f ns after the one before, allowed %.1f and %.1f ns",
+                       i, frames[i].out_stream, frames[i].out_start_ns - frames[i].arrive_ns,
+                       frames[i].out_start_ns - previous_ns, lone_ns, service_ns));
+      if (frames[i].out_start_ns - frames[i].arrive_ns > worst_ns)
+        worst_ns = frames[i].out_start_ns - frames[i].arrive_ns;
+      previous_ns = frames[i].out_start_ns;
+    end
+    $display("timeouts together: last of %0d held frames left %.1f ns after its arrival", exchanges, worst_ns);
+    read_counter(6, lost_after);
+    if (lost_after - lost_before != 32'(exchanges))
+      fail($sformatf("timeouts together: LOST rose by %0d, expected %0d", lost_after - lost_before, exchanges));
+    model.lost += longint'(lost_after - lost_before);
+    ring_write(8'h04, 32'd16);
   endtask
 
   // LINK DOWN

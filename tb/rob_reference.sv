@@ -548,6 +548,7 @@ package rob_reference;
     // Timeout: E jumps to the smallest held count. A release that the timeout
     // brings waits for an in-order frame still leaving on a cut-through
     // stream, so its deadline runs from that frame's end when it is later.
+    // A held count behind E leaves alone, and E and LOST stay as they are.
     function string apply_timeout(exchange_state x, fc_frame f, realtime now);
       int smallest;
       bit [15:0] smallest_distance;
@@ -557,6 +558,18 @@ package rob_reference;
       deadline = oldest + timeout_max_ns;
       if (x.cut_end_ns + release_way_ns > deadline)
         deadline = x.cut_end_ns + release_way_ns;
+      if (16'(f.seq_cnt - x.expected) >= 16'd32768) begin
+        if (now - oldest < timeout_min_ns)
+          return $sformatf("%s behind E released by a timeout after %.1f ns, sooner than %.1f ns",
+                           f.name(), now - oldest, timeout_min_ns);
+        if (now > deadline && !x.bound_unknown)
+          return $sformatf("%s behind E released by a timeout after %.1f ns, %.1f ns past its deadline",
+                           f.name(), now - oldest, now - deadline);
+        remove(x, f);
+        if (x.miss_frame == f)
+          x.miss_frame = null;
+        return "";
+      end
       if (smallest != int'(f.seq_cnt))
         return $sformatf("%s released past a timeout, but count %0d is held below it", f.name(), smallest);
       if (x.order.size() > 0)
