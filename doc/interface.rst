@@ -369,7 +369,11 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
 7. **Timeout.** A held frame that has waited ``TIMEOUT`` without release makes
    ``E`` jump to the smallest count held for its exchange. The counts skipped
    are added to ``LOST``, except for the gap left by a miss (rule 5). The
-   release rule then goes on from there. ``LOST`` counts skipped counts, so it
+   release rule then goes on from there. A frame of the exchange that arrives
+   while the timeout is served is decided either before the jump, and is then
+   among the counts held, or after it. E never moves back. A held frame whose
+   count is behind E when it times out leaves on stream 4 without changing E
+   or LOST. ``LOST`` counts skipped counts, so it
    can include frames that left earlier because they were late, passed for
    lack of a way, or belonged to a context that was since replaced.
 8. **No free way.** A frame that misses when all four ways of its set are in
@@ -637,7 +641,12 @@ Registers
      - RW
      - 256
      - [15:0] age step in core cycles; a held frame times out after 16 steps
-       (at least 15 full steps)
+       (at least 15 full steps). Timeouts are served one at a time, taking
+       timed-out frames in turn, in at most 16 core cycles each, so a frame
+       times out at most 16 core cycles after its 16th step for each other
+       timeout served in that time. Arriving frames can delay a timeout's
+       context read by up to 32 core cycles, and releases chained ahead of
+       its broadcast take two core cycles each.
    * - 0x05
      - ``STATUS``
      - RO

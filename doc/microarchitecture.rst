@@ -55,7 +55,8 @@ Units
      - ``rtl/egress/flight_tracker.sv``
      - core
    * - reorder window, release loop, timeout scan
-     - ``rtl/egress/reorder_window.sv``, ``release_loop.sv``
+     - ``rtl/egress/reorder_window.sv``, ``release_loop.sv``,
+       ``timeout_scan.sv``
      - core
    * - reorder buffer store, writer, reader, page allocator
      - ``rtl/egress/rob_store.sv``, ``rob_writer.sv``, ``rob_reader.sv``,
@@ -221,6 +222,38 @@ then moves to the way after the one taken. A way is free when it is invalid
 or, if no way of the set is invalid, when it has no frame held or not yet
 ended at the port output. Hits never move the pointer, even when they write
 ``E``.
+
+Timeout
+-------
+
+Each window entry ages by one step while it is held and not matched, and is
+marked expired at its 16th step. The timeout unit (``timeout_scan``) serves
+expired entries one at a time. It takes them in turn from the entry after the
+last one served, so an entry whose release keeps failing does not hold back
+the others. A service takes 11 core cycles when nothing else competes:
+
+* The entry's slot and count become the target, and in the next cycle every
+  entry is compared with the target's slot.
+* A tree of comparisons finds the smallest count held for that slot, with
+  registers after levels two and five and at the root. Counts are ordered
+  from 32768 below the target's count, so a count behind E sorts below those
+  ahead of it.
+* Entries logged from the cycle of the compare on are kept aside and joined
+  to the tree's result until the context read is granted.
+* The read goes down the lookup pipeline, which writes the jump in its D
+  stage and returns the count minus E.
+* The new E, or the count behind E, is broadcast.
+
+We order the jump against the lookups of its exchange in the lookup pipeline.
+The read is granted only in a cycle in which no lookup of its set is in L1 to
+D, so every frame held before the jump is in its count, and every lookup
+granted after it sees the jump through the bypasses. After 16 cycles of
+waiting the read goes ahead of the gathers, and the gathers of its set wait.
+
+A count that the lookup finds behind E is broadcast with a flag, and the
+release loop releases that frame on stream 4 with no context write and no
+chain, so E never moves back. Timeout broadcasts go ahead of the broadcast
+queue but wait for a chain in progress.
 
 Latency budgets
 ---------------
