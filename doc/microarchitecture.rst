@@ -230,25 +230,27 @@ Each window entry ages by one step while it is held and not matched, and is
 marked expired at its 16th step. The timeout unit (``timeout_scan``) serves
 expired entries one at a time. It takes them in turn from the entry after the
 last one served, so an entry whose release keeps failing does not hold back
-the others. A service takes 11 core cycles when nothing else competes:
+the others. A service takes 12 core cycles when nothing else competes:
 
-* The entry's slot and count become the target, and in the next cycle every
-  entry is compared with the target's slot.
+* The entry's slot and count become the target. In the next cycle every
+  entry is compared with the target's slot and with a base 32768 below the
+  target's count, and both results are registered.
 * A tree of comparisons finds the smallest count held for that slot, with
-  registers after levels two and five and at the root. Counts are ordered
-  from 32768 below the target's count, so a count behind E sorts below those
-  ahead of it.
-* Entries logged from the cycle of the compare on are kept aside and joined
-  to the tree's result until the context read is granted.
+  registers after levels two and five and at the root. Counts below the base
+  sort after the others, which orders every count by its distance from the
+  base.
+* Entries logged from the cycle of the slot compare on are kept aside and
+  joined to the tree's result until the context read is granted.
 * The read goes down the lookup pipeline, which writes the jump in its D
   stage and returns the count minus E.
 * The new E, or the count behind E, is broadcast.
 
 We order the jump against the lookups of its exchange in the lookup pipeline.
 The read is granted only in a cycle in which no lookup of its set is in L1 to
-D, so every frame held before the jump is in its count, and every lookup
-granted after it sees the jump through the bypasses. After 16 cycles of
-waiting the read goes ahead of the gathers, and the gathers of its set wait.
+D, nor was logging in the cycle before, so every frame held before the jump is
+in its count, and every lookup granted after it sees the jump through the
+bypasses. After 16 cycles of waiting the read goes ahead of the gathers, and
+the gathers of its set wait.
 
 A count that the lookup finds behind E is broadcast with a flag, and the
 release loop releases that frame on stream 4 with no context write and no

@@ -706,7 +706,8 @@ module context_lookup
   end
 
   // TIMEOUT SET IN FLIGHT
-  // Formed a cycle ahead from the stages that will be L1 to D at the grant.
+  // Formed a cycle ahead from the stages that will be L1 to D at the grant,
+  // and from the decision now logging, which the timeout sees a cycle late.
   // The timeout's slot is set several cycles before its request rises.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -716,7 +717,8 @@ module context_lookup
       to_set_busy <= (grant_gather && (grant_index == to_lk_slot[9:2])) ||
                      (l1_valid && !l1_timeout && (l1_set == to_lk_slot[9:2])) ||
                      (l2_valid && !l2_timeout && (l2_set == to_lk_slot[9:2])) ||
-                     (l3_valid && !l3_timeout && (l3_set == to_lk_slot[9:2]));
+                     (l3_valid && !l3_timeout && (l3_set == to_lk_slot[9:2])) ||
+                     (d_log && (d_set == to_lk_slot[9:2]));
       if (!to_lk_req || grant_timeout)
         to_wait <= 4'd0;
       else if (!to_urgent)

@@ -149,15 +149,28 @@ module timeout_scan #(
   candidate_t  logged_lowest;
   candidate_t  best;
 
-  // entries of the target slot, first two levels
+  // entries of the target slot
+  // The compare with the target is registered ahead of the tree. An entry
+  // live in that cycle keeps its count in the next, because only a free
+  // entry is logged.
+  logic [DEPTH-1:0] slot_match;
+  logic [DEPTH-1:0] below_base;
+
+  always_ff @(posedge clk_core)
+    for (int i = 0; i < DEPTH; i++) begin
+      slot_match[i] <= entry_live[i] && (entry_slot[10*i +: 10] == target_slot);
+      below_base[i] <= entry_seq[16*i +: 16] < base;
+    end
+
+  // first two levels
   always_comb begin
     candidate_t node [WIDTH];
     for (int i = 0; i < WIDTH; i++)
       node[i] = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      node[i].valid = entry_live[i] && (entry_slot[10*i +: 10] == target_slot);
-      node[i].miss  = node[i].valid && entry_miss[i];
-      node[i].key   = {entry_seq[16*i +: 16] < base, entry_seq[16*i +: 16]};
+      node[i].valid = slot_match[i];
+      node[i].miss  = slot_match[i] && entry_miss[i];
+      node[i].key   = {below_base[i], entry_seq[16*i +: 16]};
     end
     for (int level = 0; level < FIRST_LEVELS; level++)
       for (int i = 0; i < (WIDTH >> (level + 1)); i++)
@@ -210,17 +223,38 @@ module timeout_scan #(
   always_ff @(posedge clk_core)
     tree_lowest <= tree_bits;
 
-  // An entry logged from the cycle of the compare on is not in the tree, so
+  // An entry logged from the cycle of the match on is not in the tree, so
   // the logged frames of the slot are kept aside and joined to its result.
+  // The log is taken through a register for timing, and the lookup holds
+  // back the read for a cycle after a log of its set to cover that cycle.
+  logic        log_valid_q;
+  logic [9:0]  log_slot_q;
+  logic [15:0] log_seq_q;
+  logic        log_miss_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      log_valid_q <= 1'b0;
+    else
+      log_valid_q <= log_valid && !log_matched;
+  end
+
+  always_ff @(posedge clk_core) begin
+    log_slot_q <= log_slot;
+    log_seq_q  <= log_seq;
+    log_miss_q <= log_miss;
+  end
+
   always_comb begin
-    logged.valid = log_valid && !log_matched && (log_slot == target_slot);
-    logged.miss  = logged.valid && log_miss;
-    logged.key   = {log_seq < base, log_seq};
+    logged.valid = log_valid_q && (log_slot_q == target_slot);
+    logged.miss  = logged.valid && log_miss_q;
+    logged.key   = {log_seq_q < base, log_seq_q};
   end
 
   // SEARCH STATES
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
+    MATCH,
     COMPARE,
     TREE_MIDDLE,
     TREE_LAST,
@@ -247,12 +281,15 @@ module timeout_scan #(
       case (state)
         IDLE: begin
           if (next_found) begin
-            state   <= COMPARE;
+            state   <= MATCH;
             pointer <= next_index;
           end
         end
+        MATCH: begin
+          state <= target_due ? COMPARE : IDLE;
+        end
         COMPARE: begin
-          state <= target_due ? TREE_MIDDLE : IDLE;
+          state <= TREE_MIDDLE;
         end
         TREE_MIDDLE: begin
           state <= TREE_LAST;
@@ -298,7 +335,8 @@ module timeout_scan #(
 
   always_ff @(posedge clk_core) begin
     case (state)
-      COMPARE:     logged_lowest <= logged;
+      MATCH:       logged_lowest <= logged;
+      COMPARE:     logged_lowest <= lower(logged_lowest, logged);
       TREE_MIDDLE: logged_lowest <= lower(logged_lowest, logged);
       TREE_LAST:   logged_lowest <= lower(logged_lowest, logged);
       JOIN:        best          <= lower(tree_lowest, lower(logged_lowest, logged));
