@@ -1999,6 +1999,7 @@ module amadora_rob_tb;
     restart_behind_case();
     duplicate_behind_case();
     timeouts_together();
+    timeout_under_load();
 
     // frame stuck behind a stopped trunk past its timeout passes as late
     ring_write(8'h04, 32'd256);
@@ -2661,6 +2662,51 @@ module amadora_rob_tb;
     read_counter(6, lost_after);
     if (lost_after - lost_before != 32'(exchanges))
       fail($sformatf("timeouts together: LOST rose by %0d, expected %0d", lost_after - lost_before, exchanges));
+    model.lost += longint'(lost_after - lost_before);
+    ring_write(8'h04, 32'd16);
+  endtask
+
+  // A held frame falls due while three exchanges of its set send in-order
+  // frames on trunks 1 to 3 and a fourth exchange sends on trunk 0, so its
+  // context read meets lookups of its set in the pipeline and a busy table.
+  // Keys that differ by one value in both S_ID[23:16] and OX_ID[7:0] share
+  // the set index.
+  task automatic timeout_under_load();
+    bit [63:0] keys [5];
+    fc_frame   held;
+    realtime   allowed_ns;
+    bit [31:0] lost_before;
+    bit [31:0] lost_after;
+    ring_write(8'h04, 32'd8);
+    read_counter(6, lost_before);
+    keys[0] = random_key();
+    for (int k = 1; k < 4; k++)
+      keys[k] = keys[0] ^ {8'(k), 48'h0, 8'(k)};
+    keys[4] = random_key();
+    for (int k = 0; k < 5; k++) begin
+      exchange_key = keys[k];
+      send_in_order(0, 0, k % 4, 64);
+      wait_egress_idle(500.0, "openings under load");
+    end
+    exchange_key = keys[0];
+    held = exchange_frame(2, 64);
+    held.own_check = 1;
+    send_trunk(held, 0);
+    while (held.arrive_ns == 0)
+      wait_ns(5.0);
+    for (int k = 1; k < 5; k++) begin
+      exchange_key = keys[k];
+      send_in_order(1, 48, k % 4, 64);
+    end
+    wait_egress_idle(3000.0, "timeout under load");
+    allowed_ns = (16.0 * 8.0 + 48.0 + 32.0) * core_period;
+    $display("timeout under load: held frame left %.1f ns after its arrival", held.out_start_ns - held.arrive_ns);
+    if (held.out_stream != 4 || held.out_start_ns - held.arrive_ns > allowed_ns)
+      fail($sformatf("timeout under load: held frame left on stream %0d %.1f ns after its arrival, allowed %.1f ns",
+                     held.out_stream, held.out_start_ns - held.arrive_ns, allowed_ns));
+    read_counter(6, lost_after);
+    if (lost_after - lost_before != 32'd1)
+      fail($sformatf("timeout under load: LOST rose by %0d, expected 1", lost_after - lost_before));
     model.lost += longint'(lost_after - lost_before);
     ring_write(8'h04, 32'd16);
   endtask
