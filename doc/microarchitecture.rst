@@ -257,6 +257,15 @@ release loop releases that frame on stream 4 with no context write and no
 chain, so E never moves back. Timeout broadcasts go ahead of the broadcast
 queue but wait for a chain in progress.
 
+Any other broadcast can wait in the queue while later frames of its exchange
+are decided in order, so its count can be behind E when it is served. The
+window therefore marks a held entry as behind when a decision moves E past
+its slot and count (``log_passed``), and when the release loop releases
+another entry of the same slot and count. Only a timeout broadcast, whose
+count comes from a fresh context read, selects a marked entry. The mark is set
+a cycle after the decision, so a select whose slot is being passed in that
+cycle drops its match.
+
 Latency budgets
 ---------------
 

@@ -50,6 +50,7 @@ module context_lookup
   output logic          log_matched,
   output logic          log_miss,
   output logic          log_at_next,
+  output logic          log_passed,      // E moves past log_seq of log_slot
 
   // FLIGHT TRACKER
   input  logic [15:0]   trk_cut,
@@ -747,6 +748,7 @@ module context_lookup
   assign log_matched = d_log_matched;
   assign log_miss    = d_log_miss;
   assign log_at_next = d_log_at_next;
+  assign log_passed  = d_lookup && d_write && (d_variant == NEXT_AFTER);
 
   assign trk_push     = d_trk_push;
   assign trk_stream   = d_trunk;

@@ -177,6 +177,7 @@ module egress_path
   logic          log_matched;
   logic          log_miss;
   logic          log_at_next;
+  logic          log_passed;
   logic [15:0]   trk_cut;
   logic [3:0]    trk_release;
   logic [3:0]    cut_full;
@@ -244,6 +245,7 @@ module egress_path
     .log_matched     (log_matched),
     .log_miss        (log_miss),
     .log_at_next     (log_at_next),
+    .log_passed      (log_passed),
     .trk_cut         (trk_cut),
     .trk_release     (trk_release),
     .cut_full        (cut_full),
@@ -325,6 +327,8 @@ module egress_path
   logic [15:0]             bc_count;
   logic [WINDOW_DEPTH-1:0] match_vec;
   logic [WINDOW_DEPTH-1:0] mark_vec;
+  logic [WINDOW_DEPTH-1:0] behind_vec;
+  logic [WINDOW_DEPTH-1:0] entry_behind;
   logic [7:0]              head_entry;
   logic                    head_complete;
   logic [9:0]              head_slot;
@@ -361,6 +365,7 @@ module egress_path
     .log_seq         (log_seq),
     .log_matched     (log_matched),
     .log_miss        (log_miss),
+    .log_passed      (log_passed),
     .wr_head_valid   (wr_head_valid),
     .wr_head_entry   (wr_head_entry),
     .wr_head_page    (wr_head_page),
@@ -374,6 +379,8 @@ module egress_path
     .bc_count        (bc_count),
     .match_vec       (match_vec),
     .mark_vec        (mark_vec),
+    .behind_vec      (behind_vec),
+    .entry_behind    (entry_behind),
     .head_entry      (head_entry),
     .head_complete   (head_complete),
     .head_slot       (head_slot),
@@ -441,7 +448,11 @@ module egress_path
     .bc_count     (bc_count),
     .match_vec    (match_vec),
     .sel_on_cut   (sel_on_cut),
+    .entry_behind (entry_behind),
+    .log_passed   (log_passed),
+    .log_slot     (log_slot),
     .mark_vec     (mark_vec),
+    .behind_vec   (behind_vec),
     .sel_active   (sel_active),
     .sel_slot     (sel_slot),
     .sel_count    (sel_count),

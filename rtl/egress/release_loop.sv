@@ -28,7 +28,11 @@ module release_loop #(
   output logic [15:0]        bc_count,
   input  logic [DEPTH-1:0]   match_vec,
   input  logic               sel_on_cut,      // slot of the select stage in flight on a cut-through stream
+  input  logic [DEPTH-1:0]   entry_behind,
+  input  logic               log_passed,
+  input  logic [9:0]         log_slot,
   output logic [DEPTH-1:0]   mark_vec,
+  output logic [DEPTH-1:0]   behind_vec,
 
   // SELECT STAGE AND CONTEXT WRITE, FOR THE LOOKUP BYPASS
   output logic               sel_active,
@@ -139,6 +143,8 @@ module release_loop #(
   logic             take_timeout;
   logic             bc_behind;
   logic             sel_behind;
+  logic             bc_timeout;
+  logic             sel_timeout;
 
   // A timeout goes ahead of the queue, which keeps its delay to the two
   // cycles of a chain step. A count behind E is released alone, with no
@@ -161,10 +167,13 @@ module release_loop #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n)
-      bc_behind <= 1'b0;
-    else
-      bc_behind <= take_timeout && to_bc_behind;
+    if (!rst_core_n) begin
+      bc_behind  <= 1'b0;
+      bc_timeout <= 1'b0;
+    end else begin
+      bc_behind  <= take_timeout && to_bc_behind;
+      bc_timeout <= take_timeout;
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -186,10 +195,13 @@ module release_loop #(
   assign bc_valid = compare_stage;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n)
-      sel_behind <= 1'b0;
-    else
-      sel_behind <= compare_stage && bc_behind;
+    if (!rst_core_n) begin
+      sel_behind  <= 1'b0;
+      sel_timeout <= 1'b0;
+    end else begin
+      sel_behind  <= compare_stage && bc_behind;
+      sel_timeout <= compare_stage && bc_timeout;
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -207,13 +219,23 @@ module release_loop #(
   // A match is dropped while a cut-through frame of the exchange is still
   // leaving. The end of that frame broadcasts again, and a timeout that finds
   // nothing else to release tries again later.
+  // Entries whose count E has passed are left to a timeout broadcast, since a
+  // queued broadcast can be served behind E, and a timeout reads E afresh. A
+  // decision passing the slot in this cycle also drops the match, because the
+  // window marks a cycle late.
+  logic [DEPTH-1:0] match_live;
+  logic             slot_passed;
+
+  assign match_live  = sel_timeout ? match_q : (match_q & ~entry_behind);
+  assign slot_passed = log_passed && (log_slot == sel_slot);
+
   always_comb begin
     logic [DEPTH-1:0] earlier;
-    earlier = match_q;
+    earlier = match_live;
     for (int shift = 1; shift < DEPTH; shift = shift * 2)
       earlier = earlier | (earlier << shift);
-    sel_first = match_q & ~(earlier << 1);
-    sel_found = select_stage && (match_q != '0) && !sel_on_cut;
+    sel_first = match_live & ~(earlier << 1);
+    sel_found = select_stage && (match_live != '0) && !sel_on_cut && !slot_passed;
   end
 
   always_comb begin
@@ -224,7 +246,8 @@ module release_loop #(
     end
   end
 
-  assign mark_vec = sel_found ? sel_first : '0;
+  assign mark_vec   = sel_found ? sel_first : '0;
+  assign behind_vec = (sel_found && !sel_behind) ? (match_live & ~sel_first) : '0;
 
   // CONTEXT WRITE OF THE RELEASED FRAME
   // The write is queued one cycle after the select, and the lookup bypass

@@ -12,6 +12,7 @@ module reorder_window #(
   input  logic [15:0]        log_seq,
   input  logic               log_matched,
   input  logic               log_miss,
+  input  logic               log_passed,
 
   // REORDER BUFFER WRITER
   input  logic               wr_head_valid,
@@ -29,6 +30,8 @@ module reorder_window #(
   input  logic [15:0]        bc_count,
   output logic [DEPTH-1:0]   match_vec,
   input  logic [DEPTH-1:0]   mark_vec,
+  input  logic [DEPTH-1:0]   behind_vec,
+  output logic [DEPTH-1:0]   entry_behind,
 
   // RELEASE QUEUE HEAD
   input  logic [7:0]         head_entry,
@@ -74,6 +77,7 @@ module reorder_window #(
   logic        miss     [DEPTH];
   logic [3:0]  age      [DEPTH];
   logic        expired  [DEPTH];
+  logic        behind   [DEPTH];     // count behind E, left to its timeout
 
   logic             log_hits_broadcast;
   logic [DEPTH-1:0] avail;
@@ -82,9 +86,11 @@ module reorder_window #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic logged;
     logic freed;
+    logic passed;
 
     assign logged = log_valid && (log_entry == i);
     assign freed  = free_valid && (free_entry == i);
+    assign passed = log_passed && valid[i] && (slot[i] == log_slot) && (seq[i] == log_seq);
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n)
@@ -104,9 +110,12 @@ module reorder_window #(
         complete[i] <= 1'b0;
         age[i]      <= 4'd0;
         expired[i]  <= 1'b0;
+        behind[i]   <= 1'b0;
       end else begin
         if (mark_vec[i])
           matched[i] <= 1'b1;
+        if (passed || behind_vec[i])
+          behind[i] <= 1'b1;
         if (wr_done_valid && (wr_done_entry == i))
           complete[i] <= 1'b1;
         if (step && valid[i] && !matched[i]) begin
@@ -137,6 +146,7 @@ module reorder_window #(
 
     // entry state for the timeout search
     assign entry_live[i]            = valid[i] && !matched[i];
+    assign entry_behind[i]          = valid[i] && behind[i];
     assign entry_expired[i]         = expired[i];
     assign entry_miss[i]            = miss[i];
     assign entry_slot[10*i +: 10]   = slot[i];
