@@ -2000,6 +2000,7 @@ module amadora_rob_tb;
     duplicate_behind_case();
     timeouts_together();
     timeout_under_load();
+    stale_broadcast_case();
 
     // frame stuck behind a stopped trunk past its timeout passes as late
     ring_write(8'h04, 32'd256);
@@ -2708,6 +2709,79 @@ module amadora_rob_tb;
     if (lost_after - lost_before != 32'd1)
       fail($sformatf("timeout under load: LOST rose by %0d, expected 1", lost_after - lost_before));
     model.lost += longint'(lost_after - lost_before);
+    ring_write(8'h04, 32'd16);
+  endtask
+
+  // A copy of count 2 is held early, and count 1 cuts through on trunk 0
+  // with a second copy of 2 and count 3 right behind it on the same stream.
+  // The broadcast of 2 at count 1's end waits behind a chain of 32 releases
+  // of another exchange, so counts 2 and 3 have ended when it is served. The
+  // held copy is then behind E and must leave without moving E back from 4,
+  // so count 4 cuts through and LOST stays as it is.
+  task automatic stale_broadcast_case();
+    bit [63:0] chain_key;
+    bit [63:0] stale_key;
+    fc_frame   copy;
+    fc_frame   counts [$];
+    fc_frame   four;
+    fc_frame   frames [$];
+    bit [31:0] lost_before;
+    bit [31:0] lost_after;
+    ring_write(8'h04, 32'd32);
+    read_counter(6, lost_before);
+    for (int round = 0; round < 4; round++) begin
+      chain_key = random_key();
+      stale_key = random_key();
+      exchange_key = chain_key;
+      send_trunk(exchange_frame(0, 64), 3);
+      exchange_key = stale_key;
+      send_trunk(exchange_frame(0, 64), 0);
+      wait_egress_idle(500.0, "stale broadcast openings");
+
+      frames.delete();
+      exchange_key = chain_key;
+      for (int count = 2; count <= 33; count++) begin
+        frames.push_back(exchange_frame(16'(count), 64));
+        send_trunk(frames[frames.size() - 1], 1 + count % 3);
+      end
+      exchange_key = stale_key;
+      copy = exchange_frame(2, 64);
+      copy.own_check = 1;
+      send_trunk(copy, 1);
+      frames.push_back(copy);
+      while (copy.arrive_ns == 0 || trunk_backlog(1) + trunk_backlog(2) + trunk_backlog(3) > 0)
+        wait_ns(5.0);
+      wait_ns(20.0);
+
+      exchange_key = chain_key;
+      frames.push_back(exchange_frame(1, 64));
+      send_trunk(frames[frames.size() - 1], 3);
+      wait_core(4 * round);
+      exchange_key = stale_key;
+      counts.delete();
+      for (int count = 1; count <= 3; count++) begin
+        counts.push_back(exchange_frame(16'(count), count == 1 ? 128 : 64));
+        counts[counts.size() - 1].own_check = 1;
+        send_trunk(counts[counts.size() - 1], 0);
+        frames.push_back(counts[counts.size() - 1]);
+      end
+      wait_frames_left(frames, model.timeout_max_ns + 1000.0, $sformatf("stale broadcast, round %0d", round));
+
+      four = exchange_frame(4, 64);
+      four.own_check = 1;
+      send_trunk(four, 1);
+      wait_egress_idle(model.timeout_max_ns + 500.0, $sformatf("stale broadcast, round %0d, count 4", round));
+      foreach (counts[i])
+        if (counts[i].out_stream != 0 || (i > 0 && counts[i].out_start_ns < counts[i - 1].out_end_ns))
+          fail($sformatf("stale broadcast, round %0d: count %0d left on stream %0d, counts 1 to 3 must cut through in order",
+                         round, i + 1, counts[i].out_stream));
+      if (copy.out_stream != 4 || four.out_stream != 1)
+        fail($sformatf("stale broadcast, round %0d: the held copy of count 2 left on stream %0d, count 4 on stream %0d after %.1f ns, count 4 must cut through",
+                       round, copy.out_stream, four.out_stream, four.out_start_ns - four.arrive_ns));
+    end
+    read_counter(6, lost_after);
+    if (lost_after != lost_before)
+      fail($sformatf("stale broadcast: LOST rose by %0d, expected 0", lost_after - lost_before));
     ring_write(8'h04, 32'd16);
   endtask
 
