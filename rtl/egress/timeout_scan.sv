@@ -131,6 +131,8 @@ module timeout_scan #(
     return pick;
   endfunction
 
+  // Only the nodes that cover an entry are registered, because a register
+  // kept for a node of the padding would hold a constant.
   localparam int LEVELS        = $clog2(DEPTH);
   localparam int WIDTH         = 1 << LEVELS;
   localparam int FIRST_LEVELS  = 2;
@@ -138,12 +140,13 @@ module timeout_scan #(
   localparam int LAST_LEVELS   = LEVELS - FIRST_LEVELS - MIDDLE_LEVELS;
   localparam int FIRST_NODES   = WIDTH >> FIRST_LEVELS;
   localparam int MIDDLE_NODES  = FIRST_NODES >> MIDDLE_LEVELS;
+  localparam int FIRST_USED    = (DEPTH + (1 << FIRST_LEVELS) - 1) >> FIRST_LEVELS;
+  localparam int MIDDLE_USED   = (FIRST_USED + (1 << MIDDLE_LEVELS) - 1) >> MIDDLE_LEVELS;
 
   logic [7:0]  target_index;
   logic [9:0]  target_slot;
   logic [15:0] base;
   candidate_t  first_node  [FIRST_NODES];
-  candidate_t  middle_node [MIDDLE_NODES];
   candidate_t  tree_lowest;
   candidate_t  logged;
   candidate_t  logged_lowest;
@@ -179,28 +182,30 @@ module timeout_scan #(
       first_node[i] = node[i];
   end
 
-  logic [FIRST_NODES*$bits(candidate_t)-1:0] first_bits;
-  logic [FIRST_NODES*$bits(candidate_t)-1:0] first_bits_q;
+  logic [FIRST_USED*$bits(candidate_t)-1:0] first_bits;
+  logic [FIRST_USED*$bits(candidate_t)-1:0] first_bits_q;
 
   always_comb
-    for (int i = 0; i < FIRST_NODES; i++)
+    for (int i = 0; i < FIRST_USED; i++)
       first_bits[$bits(candidate_t)*i +: $bits(candidate_t)] = first_node[i];
 
   always_ff @(posedge clk_core)
     first_bits_q <= first_bits;
 
   // middle levels
-  logic [MIDDLE_NODES*$bits(candidate_t)-1:0] middle_bits;
-  logic [MIDDLE_NODES*$bits(candidate_t)-1:0] middle_bits_q;
+  logic [MIDDLE_USED*$bits(candidate_t)-1:0] middle_bits;
+  logic [MIDDLE_USED*$bits(candidate_t)-1:0] middle_bits_q;
 
   always_comb begin
     candidate_t node [FIRST_NODES];
     for (int i = 0; i < FIRST_NODES; i++)
+      node[i] = '0;
+    for (int i = 0; i < FIRST_USED; i++)
       node[i] = first_bits_q[$bits(candidate_t)*i +: $bits(candidate_t)];
     for (int level = 0; level < MIDDLE_LEVELS; level++)
       for (int i = 0; i < (FIRST_NODES >> (level + 1)); i++)
         node[i] = lower(node[2*i], node[2*i+1]);
-    for (int i = 0; i < MIDDLE_NODES; i++)
+    for (int i = 0; i < MIDDLE_USED; i++)
       middle_bits[$bits(candidate_t)*i +: $bits(candidate_t)] = node[i];
   end
 
@@ -213,6 +218,8 @@ module timeout_scan #(
   always_comb begin
     candidate_t node [MIDDLE_NODES];
     for (int i = 0; i < MIDDLE_NODES; i++)
+      node[i] = '0;
+    for (int i = 0; i < MIDDLE_USED; i++)
       node[i] = middle_bits_q[$bits(candidate_t)*i +: $bits(candidate_t)];
     for (int level = 0; level < LAST_LEVELS; level++)
       for (int i = 0; i < (MIDDLE_NODES >> (level + 1)); i++)
