@@ -177,6 +177,7 @@ module egress_path
   logic          log_matched;
   logic          log_miss;
   logic          log_at_next;
+  logic          log_passed;
   logic [15:0]   trk_cut;
   logic [3:0]    trk_release;
   logic [3:0]    cut_full;
@@ -244,6 +245,7 @@ module egress_path
     .log_matched     (log_matched),
     .log_miss        (log_miss),
     .log_at_next     (log_at_next),
+    .log_passed      (log_passed),
     .trk_cut         (trk_cut),
     .trk_release     (trk_release),
     .cut_full        (cut_full),
@@ -325,6 +327,8 @@ module egress_path
   logic [15:0]             bc_count;
   logic [WINDOW_DEPTH-1:0] match_vec;
   logic [WINDOW_DEPTH-1:0] mark_vec;
+  logic [WINDOW_DEPTH-1:0] behind_vec;
+  logic [WINDOW_DEPTH-1:0] entry_behind;
   logic [7:0]              head_entry;
   logic                    head_complete;
   logic [9:0]              head_slot;
@@ -334,13 +338,12 @@ module egress_path
   logic                    head_error;
   logic                    free_valid;
   logic [7:0]              free_entry;
-  logic                    step;
-  logic [7:0]              scan_entry;
-  logic                    scan_live;
-  logic                    scan_expired;
-  logic                    scan_miss;
-  logic [9:0]              scan_slot;
-  logic [15:0]             scan_seq;
+  logic                      step;
+  logic [WINDOW_DEPTH-1:0]    entry_live;
+  logic [WINDOW_DEPTH-1:0]    entry_expired;
+  logic [WINDOW_DEPTH-1:0]    entry_miss;
+  logic [10*WINDOW_DEPTH-1:0] entry_slot;
+  logic [16*WINDOW_DEPTH-1:0] entry_seq;
 
   logic                    wr_head_valid;
   logic [7:0]              wr_head_entry;
@@ -362,6 +365,7 @@ module egress_path
     .log_seq         (log_seq),
     .log_matched     (log_matched),
     .log_miss        (log_miss),
+    .log_passed      (log_passed),
     .wr_head_valid   (wr_head_valid),
     .wr_head_entry   (wr_head_entry),
     .wr_head_page    (wr_head_page),
@@ -375,6 +379,8 @@ module egress_path
     .bc_count        (bc_count),
     .match_vec       (match_vec),
     .mark_vec        (mark_vec),
+    .behind_vec      (behind_vec),
+    .entry_behind    (entry_behind),
     .head_entry      (head_entry),
     .head_complete   (head_complete),
     .head_slot       (head_slot),
@@ -385,12 +391,11 @@ module egress_path
     .free_valid      (free_valid),
     .free_entry      (free_entry),
     .step            (step),
-    .scan_entry      (scan_entry),
-    .scan_live       (scan_live),
-    .scan_expired    (scan_expired),
-    .scan_miss       (scan_miss),
-    .scan_slot       (scan_slot),
-    .scan_seq        (scan_seq),
+    .entry_live      (entry_live),
+    .entry_expired   (entry_expired),
+    .entry_miss      (entry_miss),
+    .entry_slot      (entry_slot),
+    .entry_seq       (entry_seq),
     .probe_set       (probe_set),
     .probe_busy      (win_busy),
     .probe_matched   (win_matched),
@@ -406,6 +411,7 @@ module egress_path
   logic [9:0]    to_bc_slot;
   logic [17:0]   to_bc_tag;
   logic [15:0]   to_bc_count;
+  logic          to_bc_behind;
   logic          to_bc_ack;
   logic          rel_valid;
   logic [7:0]    rel_page;
@@ -435,13 +441,18 @@ module egress_path
     .to_bc_slot   (to_bc_slot),
     .to_bc_tag    (to_bc_tag),
     .to_bc_count  (to_bc_count),
+    .to_bc_behind (to_bc_behind),
     .to_bc_ack    (to_bc_ack),
     .bc_valid     (bc_valid),
     .bc_slot      (bc_slot),
     .bc_count     (bc_count),
     .match_vec    (match_vec),
     .sel_on_cut   (sel_on_cut),
+    .entry_behind (entry_behind),
+    .log_passed   (log_passed),
+    .log_slot     (log_slot),
     .mark_vec     (mark_vec),
+    .behind_vec   (behind_vec),
     .sel_active   (sel_active),
     .sel_slot     (sel_slot),
     .sel_count    (sel_count),
@@ -480,12 +491,16 @@ module egress_path
     .rst_core_n   (rst_core_n),
     .timeout_step (timeout_step),
     .step         (step),
-    .scan_entry   (scan_entry),
-    .scan_live    (scan_live),
-    .scan_expired (scan_expired),
-    .scan_miss    (scan_miss),
-    .scan_slot    (scan_slot),
-    .scan_seq     (scan_seq),
+    .entry_live   (entry_live),
+    .entry_expired(entry_expired),
+    .entry_miss   (entry_miss),
+    .entry_slot   (entry_slot),
+    .entry_seq    (entry_seq),
+    .log_valid    (log_valid),
+    .log_slot     (log_slot),
+    .log_seq      (log_seq),
+    .log_matched  (log_matched),
+    .log_miss     (log_miss),
     .to_lk_req    (to_lk_req),
     .to_lk_slot   (to_lk_slot),
     .to_lk_seq    (to_lk_seq),
@@ -497,6 +512,7 @@ module egress_path
     .to_bc_slot   (to_bc_slot),
     .to_bc_tag    (to_bc_tag),
     .to_bc_count  (to_bc_count),
+    .to_bc_behind (to_bc_behind),
     .to_bc_ack    (to_bc_ack),
     .ev_lost      (ev_lost),
     .ev_lost_count(ev_lost_count)

@@ -12,6 +12,7 @@ module reorder_window #(
   input  logic [15:0]        log_seq,
   input  logic               log_matched,
   input  logic               log_miss,
+  input  logic               log_passed,
 
   // REORDER BUFFER WRITER
   input  logic               wr_head_valid,
@@ -29,6 +30,8 @@ module reorder_window #(
   input  logic [15:0]        bc_count,
   output logic [DEPTH-1:0]   match_vec,
   input  logic [DEPTH-1:0]   mark_vec,
+  input  logic [DEPTH-1:0]   behind_vec,
+  output logic [DEPTH-1:0]   entry_behind,
 
   // RELEASE QUEUE HEAD
   input  logic [7:0]         head_entry,
@@ -43,12 +46,11 @@ module reorder_window #(
 
   // TIMEOUT
   input  logic               step,
-  input  logic [7:0]         scan_entry,
-  output logic               scan_live,
-  output logic               scan_expired,
-  output logic               scan_miss,
-  output logic [9:0]         scan_slot,
-  output logic [15:0]        scan_seq,
+  output logic [DEPTH-1:0]   entry_live,
+  output logic [DEPTH-1:0]   entry_expired,
+  output logic [DEPTH-1:0]   entry_miss,
+  output logic [10*DEPTH-1:0] entry_slot,
+  output logic [16*DEPTH-1:0] entry_seq,
 
   // PROBE OF ONE SET
   input  logic [7:0]         probe_set,
@@ -75,6 +77,7 @@ module reorder_window #(
   logic        miss     [DEPTH];
   logic [3:0]  age      [DEPTH];
   logic        expired  [DEPTH];
+  logic        behind   [DEPTH];     // count behind E, left to its timeout
 
   logic             log_hits_broadcast;
   logic [DEPTH-1:0] avail;
@@ -83,9 +86,11 @@ module reorder_window #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic logged;
     logic freed;
+    logic passed;
 
     assign logged = log_valid && (log_entry == i);
     assign freed  = free_valid && (free_entry == i);
+    assign passed = log_passed && valid[i] && (slot[i] == log_slot) && (seq[i] == log_seq);
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n)
@@ -105,9 +110,12 @@ module reorder_window #(
         complete[i] <= 1'b0;
         age[i]      <= 4'd0;
         expired[i]  <= 1'b0;
+        behind[i]   <= 1'b0;
       end else begin
         if (mark_vec[i])
           matched[i] <= 1'b1;
+        if (passed || behind_vec[i])
+          behind[i] <= 1'b1;
         if (wr_done_valid && (wr_done_entry == i))
           complete[i] <= 1'b1;
         if (step && valid[i] && !matched[i]) begin
@@ -135,6 +143,14 @@ module reorder_window #(
                           (logged && log_hits_broadcast);
 
     assign avail[i] = !valid[i] && !logged;
+
+    // entry state for the timeout search
+    assign entry_live[i]            = valid[i] && !matched[i];
+    assign entry_behind[i]          = valid[i] && behind[i];
+    assign entry_expired[i]         = expired[i];
+    assign entry_miss[i]            = miss[i];
+    assign entry_slot[10*i +: 10]   = slot[i];
+    assign entry_seq[16*i +: 16]    = seq[i];
   end
 
   assign log_hits_broadcast = bc_valid && !log_matched &&
@@ -172,23 +188,6 @@ module reorder_window #(
         head_words    = words[i];
         head_bytes    = bytes[i];
         head_error    = error[i];
-      end
-    end
-  end
-
-  always_comb begin
-    scan_live    = 1'b0;
-    scan_expired = 1'b0;
-    scan_miss    = 1'b0;
-    scan_slot    = 10'd0;
-    scan_seq     = 16'd0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (scan_entry == 8'(i)) begin
-        scan_live    = valid[i] && !matched[i];
-        scan_expired = expired[i];
-        scan_miss    = miss[i];
-        scan_slot    = slot[i];
-        scan_seq     = seq[i];
       end
     end
   end
