@@ -2854,12 +2854,16 @@ module amadora_rob_tb;
                      counter[10], egress_cut + egress_dropped - cut_before));
     $display("reset of %s domain at %.1f ns: %0d ingress and %0d egress frames cut, %0d left unfinished",
              domain, assert_ns, ingress_cut, egress_cut, egress_dropped);
+    if (domain == "trunk")
+      overlapping_resets();
     if (domain == "core" || domain == "trunk")
       reset_together(domain);
     if (domain == "trunk")
       trunk_reset_sweep();
     if (domain == "port")
       neighbor_resets();
+    if (domain == "port")
+      ready_drops();
     if (domain == "ring")
       ring_release_cuts();
   endtask
@@ -3042,6 +3046,181 @@ module amadora_rob_tb;
     $display("core and trunk reset together, %s released first: %0d ingress and %0d egress frames after it",
              first, ingress_delivered - delivered_before,
              egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] + egress_frames[4] - egress_before);
+  endtask
+
+  // The port neighbor lowers port_tx_ready for one to twenty port cycles at
+  // random moments, 60 times, under in-order frames on all four trunks, one
+  // exchange a trunk. A frame whose sof reached the pins before ready fell may
+  // lose its rest. Every other frame must leave whole and in its order, so
+  // none is relaxed. The neighbor ignores words while it is down, so the sof
+  // words on the pins then are watched here and their frames may be cut.
+  bit     drop_watch_on = 0;
+  longint drop_watch_frames = 0;
+
+  task automatic drop_watch();
+    while (drop_watch_on) begin
+      @(posedge clk_port);
+      if (neighbor_down && checking)
+        for (int lane = 0; lane < 2; lane++)
+          if (port_tx_valid[lane] === 1'b1 && port_tx_sof[lane] === 1'b1) begin
+            byte unsigned head [$];
+            fc_frame f;
+            string message;
+            for (int b = 0; b < 32; b++)
+              head.push_back(port_tx_data[256*lane + 8*b +: 8]);
+            f = find_frame(head);
+            if (present(f) && egress_pending.exists(f.id) && !f.out_started) begin
+              message = model.output_start(f, int'(port_tx_stream[3*lane +: 3]), $realtime);
+              if (message != "")
+                fail(message);
+              f.out_started = 1;
+              f.cut_allowed = 1;
+              egress_closed(f);
+              egress_pending.delete(f.id);
+              drop_watch_frames++;
+            end
+          end
+    end
+  endtask
+
+  task automatic ready_drops();
+    bit [63:0] keys [4];
+    bit [15:0] counts [4];
+    longint    whole_before;
+    longint    dropped_before;
+    longint    whole;
+    for (int t = 0; t < 4; t++) begin
+      keys[t] = random_key();
+      counts[t] = 0;
+    end
+    whole_before = egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] - egress_cut;
+    dropped_before = egress_dropped;
+    drop_watch_frames = 0;
+    drop_watch_on = 1;
+    fork
+      drop_watch();
+    join_none
+    for (int drop = 0; drop < 60; drop++) begin
+      int gap;
+      gap = source.range(2, 12);
+      for (int step = 0; step < gap; step++) begin
+        for (int t = 0; t < 4; t++)
+          while (trunk_backlog(t) < 2) begin
+            send_trunk(make_frame(keys[t][63:40], keys[t][39:16], keys[t][15:0], counts[t], random_length(),
+                                  1'b1, 1'b0), t);
+            counts[t]++;
+          end
+        wait_ns(20.0);
+      end
+      @(posedge clk_port);
+      #(drive_delay);
+      neighbor_down = 1;
+      port_tx_ready = 0;
+      repeat (source.range(1, 20))
+        @(posedge clk_port);
+      #(drive_delay);
+      port_tx_ready = 1;
+      @(posedge clk_port);
+      #(drive_delay);
+      neighbor_down = 0;
+    end
+    drain(5000.0);
+    drop_watch_on = 0;
+    whole = egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] - egress_cut - whole_before;
+    $display("ready drops: %0d frames whole, %0d cut after their sof reached the pins, in 60 drops",
+             whole, egress_dropped - dropped_before + drop_watch_frames);
+  endtask
+
+  // One long frame on every port stream and every trunk, cut by a trunk reset
+  // and a port reset 1 to 40 core cycles apart, four rounds with the trunk
+  // reset first and two with the port reset first. DISCARDED and CUT_OFF must
+  // count every frame that did not pass whole exactly once.
+  // Held frames of earlier cases may still leave on stream 4, so whole frames
+  // are counted on streams 0 to 3 only, with the cut ones counted here as the
+  // neighbor takes them.
+  bit     reset_watch_on = 0;
+  longint reset_watch_cut = 0;
+
+  task automatic reset_watch();
+    while (reset_watch_on) begin
+      @(posedge clk_port);
+      if (checking && rst_port_n === 1'b1 && !neighbor_down)
+        for (int lane = 0; lane < 2; lane++)
+          if (port_tx_valid[lane] === 1'b1 && port_tx_eof[lane] === 1'b1 && port_tx_error[lane] === 1'b1
+              && port_tx_stream[3*lane +: 3] < 3'd4)
+            reset_watch_cut++;
+    end
+  endtask
+
+  task automatic overlapping_resets();
+    reset_watch_on = 1;
+    fork
+      reset_watch();
+    join_none
+    for (int round = 0; round < 6; round++) begin
+      bit        trunk_first;
+      int        apart;
+      bit [31:0] discarded_before;
+      bit [31:0] cut_off_before;
+      bit [31:0] discarded;
+      bit [31:0] cut_off;
+      longint    in_before;
+      longint    out_before;
+      longint    in_cut;
+      longint    out_cut;
+      trunk_first = (round % 3) != 2;
+      apart = source.range(1, 40);
+      read_counter(2, discarded_before);
+      read_counter(10, cut_off_before);
+      in_before = ingress_delivered - ingress_cut;
+      out_before = egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] - reset_watch_cut;
+      for (int s = 0; s < 4; s++) begin
+        bit [63:0] key;
+        key = random_key();
+        send_port(make_frame(key[63:40], key[39:16], key[15:0], 16'(source.next()), 2176, 1'b1, 1'b0), s);
+      end
+      for (int t = 0; t < 4; t++) begin
+        bit [63:0] key;
+        key = random_key();
+        send_trunk(make_frame(key[63:40], key[39:16], key[15:0], 16'd0, 2176, 1'b1, 1'b0), t);
+      end
+      wait_ns(60.0 + 0.5 * real'(source.range(0, 80)));
+      relax_all_in_flight();
+      if (trunk_first) begin
+        rst_trunk_n = 0;
+        trunk_reset_ns = $realtime;
+      end else begin
+        rst_port_n = 0;
+        port_reset_ns = $realtime;
+      end
+      wait_core(apart);
+      if (trunk_first) begin
+        rst_port_n = 0;
+        port_reset_ns = $realtime;
+      end else begin
+        rst_trunk_n = 0;
+        trunk_reset_ns = $realtime;
+      end
+      wait_ns(150.0);
+      relax_all_in_flight();
+      rst_trunk_n = 1;
+      rst_port_n = 1;
+      wait_port_ready(2000.0);
+      drain(5000.0);
+      read_counter(2, discarded);
+      read_counter(10, cut_off);
+      in_cut = 4 - (ingress_delivered - ingress_cut - in_before);
+      out_cut = 4 - (egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] - reset_watch_cut
+                     - out_before);
+      if (longint'(discarded - discarded_before) != in_cut)
+        fail($sformatf("%s reset first by %0d core cycles: DISCARDED rose by %0d for %0d ingress frames cut",
+                       trunk_first ? "trunk" : "port", apart, discarded - discarded_before, in_cut));
+      if (longint'(cut_off - cut_off_before) != out_cut)
+        fail($sformatf("%s reset first by %0d core cycles: CUT_OFF rose by %0d for %0d egress frames cut",
+                       trunk_first ? "trunk" : "port", apart, cut_off - cut_off_before, out_cut));
+    end
+    reset_watch_on = 0;
+    $display("trunk and port resets together: 6 rounds, DISCARDED and CUT_OFF checked");
   endtask
 
   // MAIN

@@ -59,6 +59,7 @@ module egress_path
   logic [3:0]    gw_eof;
   logic [19:0]   gw_bytes;
   logic [3:0]    gw_error;
+  logic [3:0]    gw_cut;
   logic [3:0]    gw_hold;
   logic [31:0]   gw_entry;
   logic [3:0]    gw_ready;
@@ -89,6 +90,7 @@ module egress_path
       .gw_eof      (gw_eof[t]),
       .gw_bytes    (gw_bytes[5*t +: 5]),
       .gw_error    (gw_error[t]),
+      .gw_cut      (gw_cut[t]),
       .gw_hold     (gw_hold[t]),
       .gw_entry    (gw_entry[8*t +: 8]),
       .gw_ready    (gw_ready[t]),
@@ -104,6 +106,7 @@ module egress_path
   logic          eg_eof;
   logic [4:0]    eg_bytes;
   logic          eg_error;
+  logic          eg_cut;
   logic          eg_hold;
   logic [7:0]    eg_entry;
   logic [3:0]    cut_ready;
@@ -118,6 +121,7 @@ module egress_path
     .gw_eof    (gw_eof),
     .gw_bytes  (gw_bytes),
     .gw_error  (gw_error),
+    .gw_cut    (gw_cut),
     .gw_hold   (gw_hold),
     .gw_entry  (gw_entry),
     .gw_ready  (gw_ready),
@@ -128,6 +132,7 @@ module egress_path
     .eg_eof    (eg_eof),
     .eg_bytes  (eg_bytes),
     .eg_error  (eg_error),
+    .eg_cut    (eg_cut),
     .eg_hold   (eg_hold),
     .eg_entry  (eg_entry),
     .cut_ready (cut_ready),
@@ -556,10 +561,12 @@ module egress_path
   logic          ow_eof;
   logic [4:0]    ow_bytes;
   logic          ow_error;
+  logic          ow_cut;
   logic [9:0]    credit_add;
-  logic          credit_reload;
   logic          tx_enabled;
-  logic [STREAMS_OUT-1:0] port_cut_off;
+  logic          port_running;
+  logic [STREAMS_OUT-1:0] cut_rest;
+  logic [3:0]    port_cut_off;
 
   output_mux u_mux (
     .clk_core     (clk_core),
@@ -571,6 +578,7 @@ module egress_path
     .cw_eof       (eg_eof),
     .cw_bytes     (eg_bytes),
     .cw_error     (eg_error),
+    .cw_cut       (eg_cut),
     .cut_ready    (cut_ready),
     .s4_valid     (s4_valid),
     .s4_word      (s4_word),
@@ -586,9 +594,11 @@ module egress_path
     .ow_eof       (ow_eof),
     .ow_bytes     (ow_bytes),
     .ow_error     (ow_error),
+    .ow_cut       (ow_cut),
     .credit_add   (credit_add),
-    .credit_reload(credit_reload),
     .tx_enabled   (tx_enabled),
+    .port_running (port_running),
+    .cut_rest     (cut_rest),
     .out_eof      (out_eof),
     .out_stream   (out_stream)
   );
@@ -605,9 +615,12 @@ module egress_path
     .ow_eof        (ow_eof),
     .ow_bytes      (ow_bytes),
     .ow_error      (ow_error),
+    .ow_cut        (ow_cut),
+    .out_eof       (out_eof),
     .credit_add    (credit_add),
-    .credit_reload (credit_reload),
     .tx_enabled    (tx_enabled),
+    .port_running  (port_running),
+    .cut_rest      (cut_rest),
     .port_tx_valid (port_tx_valid),
     .port_tx_data  (port_tx_data),
     .port_tx_stream(port_tx_stream),
@@ -622,25 +635,25 @@ module egress_path
 
   // CUT-OFF EVENTS
   // A reset can cut a frame on every gather and every stream in one cycle,
-  // while the counter takes one event a cycle, so the others wait here.
-  logic [4:0] cut_off_pending;
-  logic [4:0] cut_off_sum;
+  // while the counter takes one event a cycle, so the others wait here. A
+  // frame ended by its gather is counted by its closing word, on its way to
+  // the reorder buffer for a held frame and in port_tx otherwise.
+  logic [5:0] cut_off_pending;
+  logic [5:0] cut_off_sum;
 
   always_comb begin
-    cut_off_sum = cut_off_pending;
+    cut_off_sum = cut_off_pending + {2'b00, port_cut_off} + 6'(eg_valid && eg_hold && eg_cut);
     for (int t = 0; t < TRUNKS; t++)
-      cut_off_sum = cut_off_sum + 5'(gather_cut_off[t]);
-    for (int s = 0; s < STREAMS_OUT; s++)
-      cut_off_sum = cut_off_sum + 5'(port_cut_off[s]);
+      cut_off_sum = cut_off_sum + 6'(gather_cut_off[t]);
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      cut_off_pending <= 5'd0;
+      cut_off_pending <= 6'd0;
       ev_cut_off      <= 1'b0;
     end else begin
-      cut_off_pending <= cut_off_sum - 5'(cut_off_sum != 5'd0);
-      ev_cut_off      <= (cut_off_sum != 5'd0);
+      cut_off_pending <= cut_off_sum - 6'(cut_off_sum != 6'd0);
+      ev_cut_off      <= (cut_off_sum != 6'd0);
     end
   end
 

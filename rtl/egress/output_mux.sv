@@ -12,6 +12,7 @@ module output_mux
   input  logic                  cw_eof,
   input  logic [4:0]            cw_bytes,
   input  logic                  cw_error,
+  input  logic                  cw_cut,         // closing word of a frame cut at its gather
   output logic [3:0]            cut_ready,
 
   input  logic                  s4_valid,
@@ -29,10 +30,12 @@ module output_mux
   output logic                  ow_eof,
   output logic [4:0]            ow_bytes,
   output logic                  ow_error,
+  output logic                  ow_cut,
 
   input  logic [9:0]            credit_add,     // 2 bits a stream
-  input  logic                  credit_reload,
-  input  logic                  tx_enabled,     // port_tx_ready high and the port side running
+  input  logic                  tx_enabled,     // port side running, registered
+  input  logic                  port_running,   // port side running, this cycle
+  input  logic [STREAMS_OUT-1:0] cut_rest,      // frame cut at the pins, rest to be dropped
 
   output logic                  out_eof,
   output logic [2:0]            out_stream
@@ -66,7 +69,7 @@ module output_mux
   assign stream   = cw_take ? {1'b0, cw_stream} : 3'd4;
   assign sof      = cw_take ? cw_sof : s4_sof;
   assign eof      = cw_take ? cw_eof : s4_eof;
-  assign drop     = discard[stream] || !tx_enabled;
+  assign drop     = discard[stream];
 
   // PER STREAM
   for (genvar s = 0; s < STREAMS_OUT; s++) begin : g_stream
@@ -79,17 +82,15 @@ module output_mux
     always_comb begin
       if (!tx_enabled)
         credit_next[s] = 4'd0;
-      else if (credit_reload)
-        credit_next[s] = 4'(PORT_TX_CREDITS);
       else if (sum > 6'd15)
         credit_next[s] = 4'd15;
       else
         credit_next[s] = sum[3:0];
     end
 
-    // A frame left open when the port stops is dropped to its eof.
-    assign discard_next[s] = (discard[s] || (!tx_enabled && open_frame[s]) || (moved_on[s] && drop))
-                             && !(moved_on[s] && eof);
+    // Only a frame that had begun at the pins when the port stopped is dropped
+    // to its eof. Every other word goes on to port_tx, which keeps it.
+    assign discard_next[s] = (discard[s] || (cut_rest[s] && open_frame[s])) && !(moved_on[s] && eof);
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
@@ -113,10 +114,12 @@ module output_mux
     end else begin
       // A word granted under the present cut_ready is still to come and uses a credit
       // first. A dropping stream is granted every other cycle, so the word after its
-      // eof is never granted without a credit.
+      // eof is never granted without a credit. port_running stops the grants one
+      // cycle before tx_enabled does, which keeps the words in flight at a stop
+      // within the three that port_tx can hold.
       for (int t = 0; t < 4; t++)
         cut_ready[t] <= !s4_waiting
-                        && ((tx_enabled && (credit_next[t] > {3'd0, cut_ready[t]}))
+                        && ((port_running && (credit_next[t] > {3'd0, cut_ready[t]}))
                             || (discard_next[t] && !cut_ready[t]));
     end
   end
@@ -139,6 +142,7 @@ module output_mux
     ow_eof     <= eof;
     ow_bytes   <= cw_take ? cw_bytes : s4_bytes;
     ow_error   <= cw_take ? cw_error : s4_error;
+    ow_cut     <= cw_take && cw_cut;
     out_stream <= stream;
   end
 

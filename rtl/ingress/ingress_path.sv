@@ -232,15 +232,58 @@ module ingress_path (
   end
 
   // DISCARD EVENTS
+  // A frame can be cut at the port side, which the steer counts and ends with
+  // an eof word to its member, and at the trunk side, which the staging counts.
+  // Each frame is counted once. The steer's event is taken one cycle late,
+  // when its eof word reaches the staging. It is not counted if that staging
+  // has cut the frame, or will cut it because its member is down or its FIFO
+  // unusable. A staging cut is not counted while the steer's eof word, already
+  // counted, waits in that staging.
+  logic [3:0] staging_cut;              // the staging has cut the steer's open frame
+  logic [3:0] end_owed;                 // counted eof word from the steer not yet written
+  logic       steer_late;
+  logic [3:0] steer_end;
+  logic [3:0] steer_twice;
+  logic [3:0] staging_count;
+
+  always_comb begin
+    for (int trunk = 0; trunk < 4; trunk++) begin
+      steer_end[trunk]     = steer_late && stage_valid[trunk];
+      steer_twice[trunk]   = steer_end[trunk] && (staging_cut[trunk] || staging_discard[trunk]
+                                                  || !tx_w_usable[trunk] || !eligible[trunk]);
+      staging_count[trunk] = staging_discard[trunk] && !end_owed[trunk];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      steer_late  <= 1'b0;
+      staging_cut <= '0;
+      end_owed    <= '0;
+    end else begin
+      steer_late <= steer_discard;
+      for (int trunk = 0; trunk < 4; trunk++) begin
+        if (stage_valid[trunk] && (stage_sof || stage_eof))
+          staging_cut[trunk] <= 1'b0;
+        else if (staging_discard[trunk])
+          staging_cut[trunk] <= 1'b1;
+        if (steer_end[trunk] && !steer_twice[trunk])
+          end_owed[trunk] <= 1'b1;
+        else if (staging_discard[trunk] || (tx_w_en[trunk] && tx_w_side[6*trunk + 4]))
+          end_owed[trunk] <= 1'b0;
+      end
+    end
+  end
+
   // Up to five units can discard in one cycle and the counter takes one
   // pulse a cycle, so the events queue in a small count.
   logic [2:0] discard_sum;
   logic [3:0] discard_queue;
 
   always_comb begin
-    discard_sum = {2'b00, steer_discard};
+    discard_sum = {2'b00, steer_late && !(|steer_twice)};
     for (int trunk = 0; trunk < 4; trunk++) begin
-      discard_sum = discard_sum + {2'b00, staging_discard[trunk]};
+      discard_sum = discard_sum + {2'b00, staging_count[trunk]};
     end
   end
 

@@ -31,6 +31,7 @@ module egress_gather
   output logic         gw_eof,
   output logic [4:0]   gw_bytes,
   output logic         gw_error,
+  output logic         gw_cut,
   output logic         gw_hold,
   output logic [7:0]   gw_entry,
   input  logic         gw_ready,
@@ -71,6 +72,7 @@ module egress_gather
   logic         word_eof   [WORDS];
   logic         word_error [WORDS];
   logic [4:0]   word_bytes [WORDS];
+  logic         word_cut   [WORDS];
   logic [1:0]   head;
   logic [1:0]   fill;
   logic [1:0]   complete;           // complete words waiting
@@ -147,6 +149,7 @@ module egress_gather
         gw_eof   = word_eof[1];
         gw_bytes = word_bytes[1];
         gw_error = word_error[1];
+        gw_cut   = word_cut[1];
       end
       2'd2: begin
         gw_word  = word_data[2];
@@ -154,6 +157,7 @@ module egress_gather
         gw_eof   = word_eof[2];
         gw_bytes = word_bytes[2];
         gw_error = word_error[2];
+        gw_cut   = word_cut[2];
       end
       default: begin
         gw_word  = word_data[0];
@@ -161,6 +165,7 @@ module egress_gather
         gw_eof   = word_eof[0];
         gw_bytes = word_bytes[0];
         gw_error = word_error[0];
+        gw_cut   = word_cut[0];
       end
     endcase
   end
@@ -190,9 +195,10 @@ module egress_gather
   assign rx_r_en = rx_r_usable && (rx_r_count != 7'd0) && buffer_open && !header_blocked;
 
   // CUT OFF
-  // A frame that the context has not seen is dropped. A frame whose lookup
-  // has been taken has already changed the context, and it is ended with an
-  // eof word instead.
+  // A frame that the context has not seen is dropped and counted here. A frame
+  // whose lookup has been taken has already changed the context, and it is
+  // ended with a marked eof word instead, which is counted where it ends up,
+  // so that a port reset that also cuts the frame does not count it again.
   logic cut;
   logic cut_drop;
   logic cut_end;
@@ -215,7 +221,7 @@ module egress_gather
       ev_cut_off    <= 1'b0;
     end else begin
       in_flight  <= rx_r_en;
-      ev_cut_off <= cut;
+      ev_cut_off <= cut_drop;
       if (cut) begin
         beat_index <= 2'd0;
         lane       <= 2'd0;
@@ -255,6 +261,7 @@ module egress_gather
       word_eof[fill]   <= side_eof;
       word_error[fill] <= side_eof && side_error;
       word_bytes[fill] <= side_eof ? {lane, side_bytes} : 5'd31;
+      word_cut[fill]   <= 1'b0;
     end else if (cut_end) begin
       // The closing word carries no data. It is the first word of the
       // frame only when beat 0 sits in it.
@@ -262,6 +269,7 @@ module egress_gather
       word_eof[fill]   <= 1'b1;
       word_error[fill] <= 1'b1;
       word_bytes[fill] <= 5'd0;
+      word_cut[fill]   <= 1'b1;
     end
   end
 

@@ -10,6 +10,7 @@ module egress_merge (
   input  logic [3:0]    gw_eof,
   input  logic [19:0]   gw_bytes,
   input  logic [3:0]    gw_error,
+  input  logic [3:0]    gw_cut,
   input  logic [3:0]    gw_hold,
   input  logic [31:0]   gw_entry,
   output logic [3:0]    gw_ready,
@@ -22,6 +23,7 @@ module egress_merge (
   output logic          eg_eof,
   output logic [4:0]    eg_bytes,
   output logic          eg_error,
+  output logic          eg_cut,
   output logic          eg_hold,
   output logic [7:0]    eg_entry,
   input  logic [3:0]    cut_ready,
@@ -74,12 +76,14 @@ module egress_merge (
       eg_sof   <= 1'b0;
       eg_eof   <= 1'b0;
       eg_error <= 1'b0;
+      eg_cut   <= 1'b0;
       eg_hold  <= 1'b0;
     end else begin
       eg_valid <= granted;
       eg_sof   <= granted && gw_sof[winner];
       eg_eof   <= granted && gw_eof[winner];
       eg_error <= granted && gw_error[winner];
+      eg_cut   <= granted && gw_cut[winner];
       eg_hold  <= granted && gw_hold[winner];
     end
   end
