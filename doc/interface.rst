@@ -244,6 +244,15 @@ so that both ends can reload their counts after a reset.
 The block holds at most 15 port_tx credits a stream and 127 trunk_tx credits a
 link. A neighbor must not grant more.
 
+The block samples ``port_tx_ready`` at each ``clk_port`` edge and drives a word
+on port_tx only at an edge whose two edges before it both sampled ready high.
+When ready falls, the words still on their way to the port output register
+wait in the block. They leave first after ready rises, with the credits loaded
+then, so a frame none of whose words had been driven up to the edge that first
+sampled ready low leaves whole and in its order. The rest of a frame whose
+first words had been driven is discarded, and the next word of that stream is
+the sof of the next frame. ``CUT_OFF`` counts no frame for a fall of ready.
+
 Ingress direction
 -----------------
 
@@ -515,8 +524,13 @@ signals it drives or qualifies are low.
      - port input and output registers, pairing, credit counts of port_tx
      - ``port_rx_ready`` low; port_tx sends nothing. A frame cut off in
        ingress is ended at trunk_tx with eof and error. A frame cut off in
-       egress is not ended at port_tx (the port side is in reset). The core
-       discards the rest of any frame that was leaving on port_tx.
+       egress is not ended at port_tx (the port side is in reset). The lanes
+       of the first ``clk_port`` edge in reset are lost. The core discards the
+       rest of every frame that had begun to leave on port_tx, and frames none
+       of whose words had left leave whole after the reset, as after a fall of
+       ``port_tx_ready``. ``CUT_OFF`` counts every frame discarded and every
+       frame whose eof was in the lanes of that edge or of the edge before,
+       which the neighbor does not take.
    * - ``rst_trunk_n``
      - trunk links and the trunk side of all eight FIFOs
      - ``trunk_rx_ready`` and trunk_tx traffic stop. Egress frames cut off by
@@ -535,6 +549,12 @@ signals it drives or qualifies are low.
      - the ring node
      - the ring passes nothing; registers keep their values. See Register
        ring for packets that the reset cuts.
+
+A frame that a trunk reset and a port reset both cut is counted once, in
+``DISCARDED`` in ingress and in ``CUT_OFF`` in egress, whichever reset comes
+first. The one exception is an egress frame that the trunk reset cuts while it
+is held and that the port reset then cuts as it leaves on stream 4, which
+``CUT_OFF`` counts twice.
 
 Each two-clock FIFO is cleared on both sides when either of its domains is
 reset, and neither side uses it until both have left reset. Credits are

@@ -123,6 +123,14 @@ Ingress signals
      - link down (synchronized) or enable cleared; the staging ends the open
        frame with error and discards until the next sof
 
+A frame cut at the port is counted by the steer, which ends it with an eof
+word to its member, and one cut at the trunk by its staging. The steer's event
+is taken one cycle late, when that eof word reaches the staging, and is
+dropped when the staging has cut the frame or will cut it (member down or FIFO
+unusable). A staging cut is not counted while a counted eof word of the steer
+waits in that staging. So a frame that a trunk reset and a port reset both cut
+is counted once in ``DISCARDED``.
+
 Egress signals
 --------------
 
@@ -144,8 +152,12 @@ Gather *t* to lookup:
        ``lk_req`` again after at least 8 cycles)
 
 Gather *t* to merge: ``gw_valid``, ``gw_word[255:0]``, ``gw_sof``, ``gw_eof``,
-``gw_bytes[4:0]``, ``gw_error``, ``gw_hold``, ``gw_entry[7:0]``, and ``gw_ready``
-back. A gather presents a frame's words only after its decision.
+``gw_bytes[4:0]``, ``gw_error``, ``gw_cut``, ``gw_hold``, ``gw_entry[7:0]``, and
+``gw_ready`` back. A gather presents a frame's words only after its decision.
+``gw_cut`` marks the eof word with which a gather ends a frame whose lookup was
+taken when its FIFO was cleared. The gather counts a cut frame only when it
+drops it whole, and the marked word is counted where it ends up (see Output
+mux and port transmit).
 
 Merge to the egress path, one word a cycle:
 
@@ -154,7 +166,7 @@ Merge to the egress path, one word a cycle:
 
    * - Signal
      - Description
-   * - ``eg_valid``, ``eg_word[255:0]``, ``eg_trunk[1:0]``, ``eg_sof``, ``eg_eof``, ``eg_bytes[4:0]``, ``eg_error``
+   * - ``eg_valid``, ``eg_word[255:0]``, ``eg_trunk[1:0]``, ``eg_sof``, ``eg_eof``, ``eg_bytes[4:0]``, ``eg_error``, ``eg_cut``
      - the word
    * - ``eg_hold``, ``eg_entry[7:0]``
      - held frame's word, for ``rob_writer``; otherwise cut-through word for
@@ -204,6 +216,53 @@ Output mux and flight tracker:
        frame has ended at the port output)
    * - ``bc_req``, ``bc_slot[9:0]``, ``bc_count[15:0]``
      - tracker to release loop: a cut-through frame with a slot ended
+   * - ``tx_enabled``, ``port_running``
+     - port_tx to mux: the port is running and no held word waits, registered
+       (credits and stream 4) and of this cycle (cut-through grants)
+   * - ``credit_add[9:0]``
+     - port_tx to mux: credits returned, 2 bits a stream, at the middle edge
+       of a port cycle
+   * - ``cut_rest[4:0]``
+     - port_tx to mux: the stream's frame had begun at the pins when the port
+       stopped, so the mux discards the rest of its open frame
+
+Output mux and port transmit
+----------------------------
+
+The output mux takes every cut-through word that the merge grants and gives
+stream 4 the free cycles. ``port_tx`` pairs the mux's words into the two lanes
+through a queue of three words. In normal running the queue holds at most the
+word of the first half of a port cycle, which the port register takes with the
+word of the second half.
+
+When ``ready_q`` falls, up to three words are still between the mux and the
+port register, because a cut-through word can still be granted in the cycle
+after the fall (``port_running`` clears ``cut_ready`` one cycle later) and
+reaches the mux output two cycles after its grant. These words
+go into the queue, and the lanes of a port cycle leave only when ``ready_q``
+has been high for the port cycle before, since the port's count is reloaded
+in the cycle of the rise. Until the queue has drained, ``tx_enabled`` stays low
+and ``pending`` follows the port's count, which the mux then receives through
+``credit_add`` as after a core reset. The queue never holds more than three
+words, as the mux gets no credit until it has drained.
+
+At the stop the frames open at the pins (``open_frame``) are cut. Their words
+already in the queue or on the mux output are dropped up to the eof, and
+``cut_rest`` makes the mux discard the rest of a cut frame that is still its
+open frame. ``open_frame`` is not cleared by the port reset, so at the reset
+edge it takes the lanes as sent, and the frames whose words the core let go
+there are cut too.
+
+``CUT_OFF`` events of the egress side:
+
+* a gather drops a frame that its lookup has not taken (``ev_cut_off`` of the
+  gather),
+* a marked eof word goes to the reorder buffer (held frame),
+* a marked eof word is taken by the neighbor, or dropped by the core after a
+  fall of ``port_tx_ready``,
+* a port reset counts every frame that it cuts and every frame whose eof was
+  in the lanes of its edge or of the edge before. A marked eof word of such a
+  frame is not counted again.
 
 Context table
 -------------
