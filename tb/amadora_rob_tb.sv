@@ -3050,7 +3050,7 @@ module amadora_rob_tb;
 
   // The port neighbor lowers port_tx_ready for one to twenty port cycles at
   // random moments, 60 times, under in-order frames on all four trunks, one
-  // exchange a trunk. A frame whose sof reached the pins before ready fell may
+  // exchange a trunk, and then 60 times in quick succession. A frame whose sof reached the pins before ready fell may
   // lose its rest. Every other frame must leave whole and in its order, so
   // none is relaxed. The neighbor ignores words while it is down, so the sof
   // words on the pins then are watched here and their frames may be cut.
@@ -3125,9 +3125,34 @@ module amadora_rob_tb;
       neighbor_down = 0;
     end
     drain(5000.0);
+
+    // Four-word frames on two trunks, and ready sampled high at only two edges
+    // between drops, so that ready falls again while the port still holds a
+    // word of a frame whose first words it has just sent.
+    for (int drop = 0; drop < 60; drop++) begin
+      for (int t = 0; t < 2; t++)
+        while (trunk_backlog(t) < 4) begin
+          send_trunk(make_frame(keys[t][63:40], keys[t][39:16], keys[t][15:0], counts[t], 128, 1'b1, 1'b0), t);
+          counts[t]++;
+        end
+      @(posedge clk_port);
+      #(drive_delay);
+      neighbor_down = 1;
+      port_tx_ready = 0;
+      repeat (source.range(4, 10))
+        @(posedge clk_port);
+      #(drive_delay);
+      port_tx_ready = 1;
+      @(posedge clk_port);
+      #(drive_delay);
+      neighbor_down = 0;
+      repeat (source.range(0, 2))
+        @(posedge clk_port);
+    end
+    drain(5000.0);
     drop_watch_on = 0;
     whole = egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3] - egress_cut - whole_before;
-    $display("ready drops: %0d frames whole, %0d cut after their sof reached the pins, in 60 drops",
+    $display("ready drops: %0d frames whole, %0d cut after their sof reached the pins, in 120 drops",
              whole, egress_dropped - dropped_before + drop_watch_frames);
   endtask
 
