@@ -447,17 +447,24 @@ module port_tx
   // RESET COUNT
   // The neighbor takes no word at the reset edge, nor the one on the pins then.
   // A port reset counts every frame whose eof is in those lanes and every frame
-  // still open after them.
+  // still open after them. The count is formed one port cycle after the reset
+  // edge from registers, to keep it off the lane selection path.
   logic [1:0] eof_sent;
+  logic [1:0] eof_sent_d;
   logic [1:0] closing_sent;
+  logic       reset_first;                // the last edge was the first in reset
+
+  always_ff @(posedge clk_port) begin
+    eof_sent    <= send & send_eof;
+    eof_sent_d  <= eof_sent;
+    reset_first <= !rst_port_n && ready_q;
+  end
 
   always_ff @(posedge clk_port) begin
     if (!rst_port_n) begin
-      eof_sent      <= 2'b00;
       closing_sent  <= 2'b00;
       closing_taken <= 2'd0;
     end else begin
-      eof_sent      <= send & send_eof;
       closing_sent  <= send & lane_cut & ~send_end;
       closing_taken <= {1'b0, closing_sent[0]} + {1'b0, closing_sent[1]};
     end
@@ -468,13 +475,13 @@ module port_tx
   always_comb begin
     reset_sum = 4'd0;
     for (int s = 0; s < STREAMS_OUT; s++)
-      reset_sum = reset_sum + {3'd0, open_next[s]};
+      reset_sum = reset_sum + {3'd0, open_frame[s]};
     for (int l = 0; l < 2; l++)
-      reset_sum = reset_sum + {3'd0, eof_sent[l]} + {3'd0, send[l] && send_eof[l]};
+      reset_sum = reset_sum + {3'd0, eof_sent[l]} + {3'd0, eof_sent_d[l]};
   end
 
   always_ff @(posedge clk_port)
-    reset_count <= (!rst_port_n && ready_q) ? reset_sum : 4'd0;
+    reset_count <= reset_first ? reset_sum : 4'd0;
 
   // CREDITS
   // count is what the neighbor has granted less what left the pins. pending is the
