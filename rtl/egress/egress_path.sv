@@ -514,6 +514,7 @@ module egress_path
   logic          s4_eof;
   logic [4:0]    s4_bytes;
   logic          s4_error;
+  logic          s4_cut;
   logic          s4_ready;
 
   reorder_buffer u_rob (
@@ -526,6 +527,7 @@ module egress_path
     .hw_eof       (eg_eof),
     .hw_bytes     (eg_bytes),
     .hw_error     (eg_error),
+    .hw_cut       (eg_cut),
     .hw_entry     (eg_entry),
     .hw_ready     (hold_ready),
     .rob_can_hold (rob_can_hold),
@@ -550,6 +552,7 @@ module egress_path
     .s4_eof       (s4_eof),
     .s4_bytes     (s4_bytes),
     .s4_error     (s4_error),
+    .s4_cut       (s4_cut),
     .s4_ready     (s4_ready)
   );
 
@@ -586,6 +589,7 @@ module egress_path
     .s4_eof       (s4_eof),
     .s4_bytes     (s4_bytes),
     .s4_error     (s4_error),
+    .s4_cut       (s4_cut),
     .s4_ready     (s4_ready),
     .ow_valid     (ow_valid),
     .ow_word      (ow_word),
@@ -636,13 +640,13 @@ module egress_path
   // CUT-OFF EVENTS
   // A reset can cut a frame on every gather and every stream in one cycle,
   // while the counter takes one event a cycle, so the others wait here. A
-  // frame ended by its gather is counted by its closing word, on its way to
-  // the reorder buffer for a held frame and in port_tx otherwise.
+  // frame ended by its gather is counted by its closing word in port_tx, also
+  // when it was held and leaves on stream 4.
   logic [5:0] cut_off_pending;
   logic [5:0] cut_off_sum;
 
   always_comb begin
-    cut_off_sum = cut_off_pending + {2'b00, port_cut_off} + 6'(eg_valid && eg_hold && eg_cut);
+    cut_off_sum = cut_off_pending + {2'b00, port_cut_off};
     for (int t = 0; t < TRUNKS; t++)
       cut_off_sum = cut_off_sum + 6'(gather_cut_off[t]);
   end

@@ -21,6 +21,7 @@ module output_mux
   input  logic                  s4_eof,
   input  logic [4:0]            s4_bytes,
   input  logic                  s4_error,
+  input  logic                  s4_cut,
   output logic                  s4_ready,
 
   output logic                  ow_valid,
@@ -142,7 +143,7 @@ module output_mux
     ow_eof     <= eof;
     ow_bytes   <= cw_take ? cw_bytes : s4_bytes;
     ow_error   <= cw_take ? cw_error : s4_error;
-    ow_cut     <= cw_take && cw_cut;
+    ow_cut     <= cw_take ? cw_cut : s4_cut;
     out_stream <= stream;
   end
 

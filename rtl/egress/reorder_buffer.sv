@@ -12,6 +12,7 @@ module reorder_buffer
   input  logic                  hw_eof,
   input  logic [4:0]            hw_bytes,
   input  logic                  hw_error,
+  input  logic                  hw_cut,
   input  logic [7:0]            hw_entry,
   output logic                  hw_ready,
 
@@ -41,6 +42,7 @@ module reorder_buffer
   output logic                  s4_eof,
   output logic [4:0]            s4_bytes,
   output logic                  s4_error,
+  output logic                  s4_cut,
   input  logic                  s4_ready
 );
 
@@ -119,6 +121,7 @@ module reorder_buffer
     .hw_eof       (hw_eof),
     .hw_bytes     (hw_bytes),
     .hw_error     (hw_error),
+    .hw_cut       (hw_cut),
     .hw_entry     (hw_entry),
     .hw_ready     (hw_ready),
     .store_room   (store_room),
@@ -173,6 +176,7 @@ module reorder_buffer
     .s4_eof         (s4_eof),
     .s4_bytes       (s4_bytes),
     .s4_error       (s4_error),
+    .s4_cut         (s4_cut),
     .s4_ready       (s4_ready)
   );
 

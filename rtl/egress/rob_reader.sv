@@ -33,6 +33,7 @@ module rob_reader
   output logic                  s4_eof,
   output logic [4:0]            s4_bytes,
   output logic                  s4_error,
+  output logic                  s4_cut,       // closing word of a frame cut at its gather
   input  logic                  s4_ready
 );
 
@@ -66,7 +67,7 @@ module rob_reader
   logic       tag2_error;
 
   logic [WORD_BITS-1:0] queue_word  [DEPTH];
-  logic [7:0]           queue_side  [DEPTH];   // {sof, eof, error, bytes}
+  logic [8:0]           queue_side  [DEPTH];   // {cut, sof, eof, error, bytes}
   logic [1:0]           queue_write;
   logic [1:0]           queue_read;
   logic [2:0]           queue_count;
@@ -180,7 +181,8 @@ module rob_reader
   always_ff @(posedge clk_core) begin
     if (tag2_valid) begin
       queue_word[queue_write] <= rd_data;
-      queue_side[queue_write] <= {tag2_sof, tag2_eof, tag2_error, tag2_bytes};
+      queue_side[queue_write] <= {tag2_eof && (tag2_bytes == 5'd0) && rd_data[WORD_BITS-1],
+                                  tag2_sof, tag2_eof, tag2_error, tag2_bytes};
     end
   end
 
@@ -190,5 +192,6 @@ module rob_reader
   assign s4_eof   = queue_side[queue_read][6];
   assign s4_error = queue_side[queue_read][5];
   assign s4_bytes = queue_side[queue_read][4:0];
+  assign s4_cut   = queue_side[queue_read][8];
 
 endmodule

@@ -12,6 +12,7 @@ module rob_writer
   input  logic                  hw_eof,
   input  logic [4:0]            hw_bytes,
   input  logic                  hw_error,
+  input  logic                  hw_cut,       // closing word of a frame cut at its gather
   input  logic [7:0]            hw_entry,
   output logic                  hw_ready,
 
@@ -89,7 +90,12 @@ module rob_writer
   assign st_valid = accept;
   assign st_bank  = bank;
   assign st_row   = page;
-  assign st_data  = hw_word;
+
+  // CUT MARK
+  // The window has no field for the cut mark, so it is stored in bit 255 of an eof
+  // word whose byte count is 1, where byte 31 is don't-care. The reader takes it
+  // back, and port_tx counts the held frame as it counts a cut-through one.
+  assign st_data = {(hw_eof && (hw_bytes == 5'd0)) ? hw_cut : hw_word[WORD_BITS-1], hw_word[WORD_BITS-2:0]};
 
   // TRUNK STATE
   always_ff @(posedge clk_core) begin
