@@ -2854,8 +2854,10 @@ module amadora_rob_tb;
                      counter[10], egress_cut + egress_dropped - cut_before));
     $display("reset of %s domain at %.1f ns: %0d ingress and %0d egress frames cut, %0d left unfinished",
              domain, assert_ns, ingress_cut, egress_cut, egress_dropped);
-    if (domain == "trunk")
+    if (domain == "trunk") begin
       overlapping_resets();
+      held_frame_cut_twice();
+    end
     if (domain == "core" || domain == "trunk")
       reset_together(domain);
     if (domain == "trunk")
@@ -3246,6 +3248,63 @@ module amadora_rob_tb;
     end
     reset_watch_on = 0;
     $display("trunk and port resets together: 6 rounds, DISCARDED and CUT_OFF checked");
+  endtask
+
+  // A held frame cut by a trunk reset keeps its place and leaves on stream 4
+  // with error. A port reset two port cycles after its sof reaches the pins
+  // cuts it again, and CUT_OFF must count it once.
+  task automatic held_frame_cut_twice();
+    fc_frame   held_frame;
+    bit [31:0] discarded_before;
+    bit [31:0] cut_off_before;
+    bit [31:0] discarded;
+    bit [31:0] cut_off;
+    realtime   start;
+    read_counter(2, discarded_before);
+    read_counter(10, cut_off_before);
+    exchange_key = random_key();
+    send_in_order(0, 0, 0, 64);
+    wait_egress_idle(2000.0, "opening frame of the held frame's exchange");
+
+    // held frame cut at its trunk after its lookup
+    held_frame = exchange_frame(2, 2176);
+    held_frame.must_leave = 1;
+    send_trunk(held_frame, 1);
+    wait_ns(100.0);
+    relax_all_in_flight();
+    rst_trunk_n = 0;
+    trunk_reset_ns = $realtime;
+    wait_ns(150.0);
+    rst_trunk_n = 1;
+
+    // release it behind frame 1, and cut it again at the pins
+    send_trunk(exchange_frame(1, 64), 2);
+    start = $realtime;
+    while (!held_frame.out_started && $realtime - start < 3000.0)
+      @(posedge clk_port);
+    if (!held_frame.out_started)
+      fail("held frame cut by the trunk reset did not start on stream 4");
+    repeat (2)
+      @(posedge clk_port);
+    if (!egress_pending.exists(held_frame.id))
+      fail("held frame cut by the trunk reset ended before the port reset");
+    rst_port_n = 0;
+    port_reset_ns = $realtime;
+    wait_ns(150.0);
+    relax_all_in_flight();
+    rst_port_n = 1;
+    wait_port_ready(2000.0);
+    drain(5000.0);
+
+    read_counter(2, discarded);
+    read_counter(10, cut_off);
+    if (discarded != discarded_before)
+      fail($sformatf("held frame cut by a trunk and a port reset: DISCARDED rose by %0d, expected 0",
+                     discarded - discarded_before));
+    if (cut_off - cut_off_before != 32'd1)
+      fail($sformatf("held frame cut by a trunk and a port reset: CUT_OFF rose by %0d, expected 1",
+                     cut_off - cut_off_before));
+    $display("held frame cut by a trunk reset and then by a port reset on stream 4: CUT_OFF checked");
   endtask
 
   // MAIN
