@@ -536,7 +536,8 @@ signals it drives or qualifies are low.
      - ``trunk_rx_ready`` and trunk_tx traffic stop. Egress frames cut off by
        the FIFO reset are ended with eof and error, both those cutting
        through and those being held (a held one keeps its place in the
-       exchange's order and leaves with error). Ingress frames cut off are
+       exchange's order and leaves with error). ``CUT_OFF`` counts a held
+       one only when it is released on stream 4. Ingress frames cut off are
        dropped and counted in ``DISCARDED``.
    * - ``rst_core_n``
      - every core unit, both sides of all eight FIFOs, the context table (by
@@ -552,9 +553,8 @@ signals it drives or qualifies are low.
 
 A frame that a trunk reset and a port reset both cut is counted once, in
 ``DISCARDED`` in ingress and in ``CUT_OFF`` in egress, whichever reset comes
-first. The one exception is an egress frame that the trunk reset cuts while it
-is held and that the port reset then cuts as it leaves on stream 4, which
-``CUT_OFF`` counts twice.
+first. This includes an egress frame that the trunk reset cuts while it is
+held and that the port reset cuts again as it leaves on stream 4.
 
 Each two-clock FIFO is cleared on both sides when either of its domains is
 reset, and neither side uses it until both have left reset. Credits are

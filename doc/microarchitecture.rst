@@ -201,6 +201,12 @@ on its bank waits in that bank's two-entry write queue, and a full queue stops
 the merge's held words. The page-link table holds the next page of every page
 but the last of a frame.
 
+The window has no field for ``eg_cut``, so ``rob_writer`` stores it in bit 255
+of an eof word whose byte count is 1 (``bytes`` 0), where byte 31 is
+don't-care, and clears that bit in every other such word. ``rob_reader`` reads
+it back as ``s4_cut`` on the eof word of stream 4, so a held frame ended by its
+gather is counted at the port like a cut-through one.
+
 Output mux and flight tracker:
 
 .. list-table::
@@ -257,9 +263,8 @@ there are cut too.
 
 * a gather drops a frame that its lookup has not taken (``ev_cut_off`` of the
   gather),
-* a marked eof word goes to the reorder buffer (held frame),
-* a marked eof word is taken by the neighbor, or dropped by the core after a
-  fall of ``port_tx_ready``,
+* a marked eof word, on a cut-through stream or on stream 4, is taken by the
+  neighbor, or dropped by the core after a fall of ``port_tx_ready``,
 * a port reset counts every frame that it cuts and every frame whose eof was
   in the lanes of its edge or of the edge before. A marked eof word of such a
   frame is not counted again.
