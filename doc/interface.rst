@@ -353,8 +353,8 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
    exchange arriving swapped: frame 0 cuts through and frame 1 follows it on
    stream 4 once frame 0 has ended.
 2. **In order** (``d = 0``). The frame cuts through on stream *t* and ``E``
-   becomes SEQ_CNT + 1, unless the exchange's previous in-order frame has not yet ended
-   at the port output on another stream:
+   becomes SEQ_CNT + 1, unless the exchange's previous in-order frame has not
+   yet ended at the port output on another stream:
 
    * if that frame is on stream 4, the new frame is queued on stream 4 behind
      it, and ``E`` advances;
@@ -487,7 +487,7 @@ of 17 idle frames, limit 8``. The plusargs ``+ingress_latency_limit=N`` and
 ``+egress_latency_limit=N`` set other limits. With each limit one cycle below
 the worst count in the table below, every run that counts a frame failed.
 
-.. list-table:: Worst latency, RTL testbench, commit 8508eec
+.. list-table:: Worst latency, RTL testbench, commit e9d222e
    :header-rows: 1
 
    * - Measure
@@ -501,7 +501,7 @@ the worst count in the table below, every run that counts a frame failed.
    * - Ingress, core
      - 7 core cycles
      - 8 core cycles
-     - 45 (17 workload, 4 link-down, 24 ring)
+     - 67 (17 workload, 24 link-down, 26 ring)
    * - Egress in order, pins
      - 13.546 ns (workload run)
      - 16.82 ns
@@ -509,8 +509,8 @@ the worst count in the table below, every run that counts a frame failed.
    * - Egress in order, core
      - 12 core cycles
      - 12 core cycles
-     - 223 (12 workload, 115 reorder, 17 timeout, 1 window-full,
-       78 new-exchange)
+     - 468 (12 workload, 260 reorder, 103 timeout, 37 window-full,
+       54 new-exchange, 2 reset-trunk)
 
 Every counted ingress frame took 7 core cycles. Egress frames took 11 or 12,
 depending on the phase of the port clock when the sof word reaches the
@@ -585,8 +585,8 @@ Register ring
 The ring node forwards 8-bit symbols from ``ring_in_data`` and
 ``ring_in_frame`` to ``ring_out_data`` and ``ring_out_frame`` on ``clk_ring``,
 with a fixed delay of 8 cycles for every symbol: a symbol that the node
-samples at edge k is sampled by the next node at edge k + 8. ``ring_node_id[3:0]`` is a
-static input.
+samples at edge k is sampled by the next node at edge k + 8.
+``ring_node_id[3:0]`` is a static input.
 
 A packet is six consecutive symbols with ``frame`` high:
 

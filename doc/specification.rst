@@ -222,6 +222,44 @@ cells at 62.5% utilization, with 20,901 um2 of standard cells (runs record
 "R19 and R20"), and R23, after the late-leaf step, 118,790 cells with
 20,905 um2.
 
+The mends of the timeout search, the port_tx stop, the steer's arbitration
+and the ring's reset handshake (run record "R29 and R30") take synthesis at
+WINDOW_DEPTH 48 from 95,468 to 106,078 standard cells and from 34,023 to
+35,168 registers, and the synthesized cell area from 42,168 to 43,478 um2.
+Four units carry almost all of it:
+
+.. list-table:: Growth by unit from the RTL mends, WINDOW_DEPTH 48
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+   * - timeout scan (search of every entry, pipelined)
+     - 1,384
+     - 6,867
+     - 208
+     - 581
+   * - reorder window (entry vectors, passed marks)
+     - 4,517
+     - 6,612
+     - 2,706
+     - 2,754
+   * - port transmit (three-word queue at a stop)
+     - 3,001
+     - 5,761
+     - 903
+     - 1,459
+   * - steer and transit register (four request forms)
+     - 3,359
+     - 3,953
+     - 406
+     - 523
+
+The outline stays as frozen, so these 1,310 um2 raise the core's utilization
+by about 1.8 points.
+
 The figures below come from the synthesized netlist and the final layout of
 run R13, built from commit fa7bf18. Synthesis of commit 7ba7c6c gives the
 same netlist, byte for byte. They are produced by:
