@@ -2140,6 +2140,7 @@ module amadora_rob_tb;
     expect_delta(9, 0, "STOPS", "window at 48 entries");
     timeout_every_entry();
     window_holes(0);
+    restart_replay_case();
 
     // Twelve count 1 frames ending back to back overflowed the release
     // loop's first broadcast queue of eight. The case runs only with
@@ -2871,6 +2872,42 @@ module amadora_rob_tb;
     if (lost_after != lost_before)
       fail($sformatf("stale broadcast: LOST rose by %0d, expected 0", lost_after - lost_before));
     ring_write(8'h04, 32'd16);
+  endtask
+
+  // Count 2 is released by the broadcast at the end of count 1, and the
+  // exchange then restarts at count 0 and holds count 2 again. That broadcast
+  // was served long before, so the new count 2 waits for the new count 1
+  // however long it is held.
+  task automatic restart_replay_case();
+    fc_frame early;
+    fc_frame one;
+    for (int round = 0; round < 2; round++) begin
+      exchange_key = random_key();
+      send_in_order(0, 0, 0, 64);
+      wait_egress_idle(500.0, "replay opening");
+      send_trunk(exchange_frame(2, 64), 1);
+      wait_ns(60.0);
+      send_trunk(exchange_frame(1, 64), 2);
+      wait_egress_idle(800.0, "replay first release");
+
+      send_trunk(exchange_frame(0, 64), 3);
+      wait_egress_idle(500.0, "replay restart");
+      early = exchange_frame(2, 64);
+      early.own_check = 1;
+      send_trunk(early, 1);
+      wait_ns(600.0);
+      if (early.out_started)
+        fail($sformatf("restart replay, round %0d: count 2 left on stream %0d before count 1 arrived",
+                       round, early.out_stream));
+
+      one = exchange_frame(1, 64);
+      one.own_check = 1;
+      send_trunk(one, 2);
+      wait_egress_idle(800.0, "restart replay");
+      if (one.out_stream != 2 || early.out_stream != 4 || early.out_start_ns < one.out_end_ns)
+        fail($sformatf("restart replay, round %0d: count 1 left on stream %0d, count 2 on stream %0d at %.3f ns, count 1 ended at %.3f ns",
+                       round, one.out_stream, early.out_stream, early.out_start_ns, one.out_end_ns));
+    end
   endtask
 
   // LINK DOWN
