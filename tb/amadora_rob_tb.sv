@@ -1626,6 +1626,62 @@ module amadora_rob_tb;
                        ingress_member.exists(probes[i].id) ? ingress_member[probes[i].id] : -1, expected[i]));
   endtask
 
+  // Frames of one stream that all hash to member 3 must all go to it, so
+  // none is counted in RESTEERED. The next frame's first word can reach the
+  // head while the last word of the one before is granted, when member 3
+  // still shows the stream's own frame as unfinished. The lengths move that
+  // word over both lanes and over the cycles around the grant.
+  task automatic own_stream_member_case();
+    int        lengths [6] = '{64, 96, 64, 128, 72, 160};
+    bit [63:0] key;
+    fc_frame   frames [$];
+    fc_frame   f;
+    bit [31:0] resteered_before;
+    bit [31:0] resteered_after;
+
+    read_counter(1, resteered_before);
+    for (int stream = 0; stream < 4; stream++) begin
+      foreach (lengths[i]) begin
+        key = key_for_member(3, weights_shadow);
+        f = make_frame(key[63:40], key[39:16], key[15:0], 16'(i), lengths[i], 1'b1, 1'b0);
+        send_port(f, stream);
+        frames.push_back(f);
+      end
+      drain(2000.0);
+    end
+
+    foreach (frames[i])
+      if (!ingress_member.exists(frames[i].id) || ingress_member[frames[i].id] != 3)
+        fail($sformatf("own stream: %s of port stream %0d went to member %0d, expected 3", frames[i].name(),
+                       frames[i].stream, ingress_member.exists(frames[i].id) ? ingress_member[frames[i].id] : -1));
+    read_counter(1, resteered_after);
+    if (resteered_after != resteered_before)
+      fail($sformatf("own stream: RESTEERED rose by %0d, expected 0", resteered_after - resteered_before));
+  endtask
+
+  // Frames that arrive with error set on each trunk, with the eof beat at each
+  // place of its word, must leave port_tx with error at their eof.
+  task automatic trunk_error_case();
+    int        lengths [4] = '{64, 72, 80, 88};
+    bit [63:0] key;
+    fc_frame   frames [$];
+    fc_frame   f;
+
+    for (int trunk = 0; trunk < 4; trunk++)
+      foreach (lengths[i]) begin
+        key = random_key();
+        f = make_frame(key[63:40], key[39:16], key[15:0], 16'd0, lengths[i], 1'b1, 1'b0);
+        f.error = 1;
+        send_trunk(f, trunk);
+        frames.push_back(f);
+      end
+    wait_egress_idle(3000.0, "trunk error case");
+
+    foreach (frames[i])
+      if (!frames[i].out_started || frames[i].out_stream != frames[i].trunk)
+        fail($sformatf("trunk error: %s from trunk %0d did not cut through", frames[i].name(), frames[i].trunk));
+  endtask
+
   // INGRESS STEERING
   // Two-word frames with random keys on all four streams must keep the
   // ingress at one word per core cycle.
@@ -2372,6 +2428,7 @@ module amadora_rob_tb;
       wait_ns(100.0);
     end
     wait_egress_idle(500.0, "responder case");
+    trunk_error_case();
     drain(3000.0);
     check_counters(0);
 
@@ -3072,6 +3129,7 @@ module amadora_rob_tb;
     hash_probes();
     ring_write(8'h02, 32'h0000_1111);
     weight_sum_case();
+    own_stream_member_case();
 
     // packets for other nodes and other opcodes pass unchanged
     ring_access(4'h3, 4'h2, 8'h00, 32'hDEAD_BEEF, reply_opcode, reply_data);
