@@ -222,7 +222,7 @@ stands beside this table.
      - +45.1
      - 0
      - +6.9 (both modes, FF)
-     - 0
+     - not read
      - 0
      - 19,323
      - 62%
@@ -468,3 +468,27 @@ stands beside this table.
      - 20,950
      - 64%
      - 4.09%
+   * - R29
+     - merge of the RTL mends without the last two, flow 40a3e58 (trial)
+     - ECO, final, GDS
+     - 128,405
+     - +47.4
+     - 0
+     - +5.8 (both modes, FF)
+     - not read
+     - 0
+     - 22,328
+     - 66%
+     - 3.20%
+   * - R30
+     - e9d222e (RTL mends), flow 40a3e58
+     - ECO, final, GDS
+     - 130,904
+     - +7.5
+     - 0
+     - +6.9 (both modes, FF)
+     - not read
+     - 0
+     - 22,436
+     - 66%
+     - 3.73%
