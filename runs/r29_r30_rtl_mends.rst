@@ -124,8 +124,22 @@ threads. Figures are the flow's own timing after the ECO stage.
 
 R30's worst setup path at SS runs through the timeout search's first tree
 stage (``u_egress.u_timeout.first_bits_q`` to ``middle_bits_q``), which the
-router's repair took from -13.3 ps after the clock tree to +2.1 ps. The whole
-sign-off of R30 is in ``runs/signoff.csv``.
+router's repair took from -13.3 ps after the clock tree to +2.1 ps.
+
+The whole sign-off on R30 (``signoff run signoff/amadora_rob.toml --record
+-j 12``, commit 74f72d3, 135 min) ends in SIGNOFF PASS with 28 checks passed:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  crossings    10 of 10 items passed
+   figures: ... power_mw=303.58 period_ns=0.851 setup_slack_ns=0.009568
+            hold_slack_ns=0.006241 ...
+   SIGNOFF PASS amadora_rob: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+``make early`` on R30's placement and ``make equiv`` (equivalent) pass.
 
 What failed or went unchecked:
 
