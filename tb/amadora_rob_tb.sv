@@ -1769,6 +1769,85 @@ module amadora_rob_tb;
       $display("freed member: frame B went to member 1 in 12 of 12 trials");
   endtask
 
+  // With WEIGHTS at 0 every frame goes to the least-filled free member. Frame
+  // X of 88 beats takes member 0 on an idle block, and member 0's credits are
+  // withheld, so 24 of its beats stay there. Its last word is held back at
+  // the port until the rest has drained into the FIFO, and then goes in on
+  // lane 0 beside the first word of three short frames of another stream.
+  // Member 0 keeps more fill than any other member whether X has ended or
+  // not, so none of the three may take it. Every ordered pair of streams is
+  // tried.
+  task automatic freed_fuller_member_case();
+    bit [15:0] weights_before;
+    bit [31:0] resteered_before;
+    bit [31:0] resteered_after;
+    bit [63:0] key;
+    fc_frame   frame_x;
+    fc_frame   three [$];
+    int        frames;
+    int        taken;
+    int        unheld;
+
+    weights_before = weights_shadow;
+    ring_write(8'h02, 32'h0);
+    read_counter(1, resteered_before);
+    frames = 0;
+    taken = 0;
+    unheld = 0;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      int stream_x;
+      int stream_y;
+      stream_x = trial % 4;
+      stream_y = (stream_x + 1 + trial / 4) % 4;
+
+      // X waits at the port with only its last word left
+      fabric_hold_credit[0] = 1;
+      key = random_key();
+      frame_x = make_frame(key[63:40], key[39:16], key[15:0], 16'(trial), 8 * (64 + 24), 1'b1, 1'b0);
+      send_port(frame_x, stream_x);
+      while (!frame_x.accepted && !(port_current[stream_x] == frame_x && port_word[stream_x] == frame_x.words() - 1))
+        @(negedge clk_port);
+      port_enable = 0;
+      if (frame_x.accepted)
+        unheld++;
+      wait_core(40);
+
+      three.delete();
+      for (int i = 0; i < 3; i++) begin
+        key = random_key();
+        three.push_back(make_frame(key[63:40], key[39:16], key[15:0], 16'(i), 64 + 32 * ((trial + i) % 2), 1'b1, 1'b0));
+        send_port(three[i], stream_y);
+      end
+      port_round = stream_x;
+      port_enable = 1;
+      for (int wait_step = 0; wait_step < 100 && !ingress_member.exists(three[2].id); wait_step++)
+        wait_ns(5.0);
+      fabric_hold_credit[0] = 0;
+      drain(2000.0);
+
+      frames += 4;
+      if (!ingress_member.exists(frame_x.id) || ingress_member[frame_x.id] != 0)
+        fail($sformatf("freed fuller member, trial %0d: %s went to member %0d, expected 0", trial, frame_x.name(),
+                       ingress_member.exists(frame_x.id) ? ingress_member[frame_x.id] : -1));
+      foreach (three[i])
+        if (!ingress_member.exists(three[i].id) || ingress_member[three[i].id] == 0) begin
+          taken++;
+          fail($sformatf("freed fuller member, trial %0d: %s of port stream %0d went to member %0d, the fullest",
+                         trial, three[i].name(), stream_y,
+                         ingress_member.exists(three[i].id) ? ingress_member[three[i].id] : -1));
+        end
+    end
+
+    ring_write(8'h02, {16'd0, weights_before});
+    read_counter(1, resteered_after);
+    if (resteered_after - resteered_before != frames)
+      fail($sformatf("freed fuller member: RESTEERED rose by %0d for %0d frames that arrived at a sum of 0",
+                     resteered_after - resteered_before, frames));
+    $display("freed fuller member: %0d of 36 frames took the fullest member, %0d of 12 last words went in unheld",
+             taken, unheld);
+  endtask
+
   task automatic latency_probes();
     fc_frame f;
     bit [63:0] key;
@@ -3114,6 +3193,7 @@ module amadora_rob_tb;
       member_cut_case(member, 1'b0);
     end
     freed_member_case();
+    freed_fuller_member_case();
   endtask
 
   // RING
