@@ -330,9 +330,16 @@ proc scan_restitch {} {
         dict lappend groups $leaf [list $index $flop]
         incr index
       }
+      # The scan_out gate was placed beside the piece's last flop, and the
+      # ECO stage puts the scan_out pin over the gate, so the group of that
+      # flop goes last. The flop is last within its group already.
+      set last_leaf ""
+      if {[string match scan_out_gate_* [$inst getName]] && [llength $piece]} {
+        set last_leaf [[[[lindex $piece end] findITerm CLK] getNet] getName]
+      }
       set ranked {}
       dict for {leaf members} $groups {
-        set first [lindex $members 0 0]
+        set first [expr {$leaf eq $last_leaf ? [llength $piece] : [lindex $members 0 0]}]
         lappend ranked [list $first $members]
       }
       foreach entry [lsort -index 0 -integer $ranked] {
