@@ -704,8 +704,14 @@ proc measure_sizes {entry} {
     $feed swapMaster [$db findMaster $feed_original]
     set_dont_touch [get_cells [$feed getName]]
   }
-  dict set measured [$buffer getName] [[[$buffer findITerm A] getNet] getName] $early_by_size
+  dict set measured [$buffer getName] [[[[tap_cell $buffer] findITerm A] getNet] getName] $early_by_size
   return $early_by_size
+}
+
+# The cell whose input is a macro buffer's tap: its feed where it has one.
+proc tap_cell {buffer} {
+  set feed [macro_feed $buffer]
+  return [expr {$feed ne "" ? $feed : $buffer}]
 }
 
 # The key of a buffer's present sizes, as measure_sizes keys its readings.
@@ -769,7 +775,10 @@ proc trim_macro_buffers {} {
 # it had in an earlier round, judged on that round's reading. The prediction
 # is that the pin gains what the hang buffer's input gains, read as the
 # arrival at the input of the upper net's sink nearest to the hang buffer
-# plus the clock wire estimate for the rest of the way.
+# plus the clock wire estimate for the rest of the way. A buffer with a feed
+# of its own moves its feed's input. The late branch pass takes back the
+# load that such a tap adds to an upper net, which put R27's registers up
+# to 33 ps from the mean.
 proc upper_taps {buffer} {
   global trim_tap_reach hang_wire_delay trim_scenes
   set taps {}
@@ -819,13 +828,13 @@ proc plan_macro_moves {} {
     set buffer [lindex $entry 0]
     set name [$buffer getName]
     lassign [dict get $sizes_read $name] early_by_size best_cost
-    if {$best_cost < 1000.0 * $trim_tap_miss || [macro_feed $buffer] ne ""} {
+    if {$best_cost < 1000.0 * $trim_tap_miss} {
       continue
     }
-    set present [[[$buffer findITerm A] getNet] getName]
+    set present [[[[tap_cell $buffer] findITerm A] getNet] getName]
     set best_net ""
     set best_master ""
-    foreach tap [upper_taps $buffer] {
+    foreach tap [upper_taps [tap_cell $buffer]] {
       lassign $tap net gains
       dict for {master early} $early_by_size {
         set predicted {}
@@ -866,13 +875,14 @@ proc apply_macro_moves {moves} {
   global db
   foreach move $moves {
     lassign $move buffer net master
-    set input [$buffer findITerm A]
-    puts [format "clock trim: %s moves from %s to %s as %s" [$buffer getName] [[$input getNet] getName] [$net getName] $master]
-    unset_dont_touch [get_cells [$buffer getName]]
+    set cell [tap_cell $buffer]
+    set input [$cell findITerm A]
+    puts [format "clock trim: %s moves from %s to %s as %s" [$cell getName] [[$input getNet] getName] [$net getName] $master]
+    unset_dont_touch [get_cells [$cell getName]]
     $input disconnect
     $input connect $net
-    $buffer swapMaster [$db findMaster $master]
-    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_cells [$cell getName]]
+    set_sizes $buffer $master
   }
   return [llength $moves]
 }
@@ -958,7 +968,7 @@ proc place_hang_buffers_at_pins {{only {}}} {
 # the end of a wire of up to 45 um, and the longer wire on the buffer's
 # input now loads only the feed, not a net shared with other branches,
 # which is what made R24's pins late. The trim sizes the feed with its hang
-# buffer, and a fed buffer keeps its feed as its tap.
+# buffer, and the feed's input is the buffer's tap when the trim moves it.
 set macro_feed_masters {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
 set macro_feed_leg 5.0                  ;# ps of branch wire delay at FF that earns a feed
 
@@ -1233,6 +1243,103 @@ proc speed_late_registers {} {
   return [expr {$leaves_sized + $gates_sized}]
 }
 
+# LATE BRANCHES
+# A macro clock feed loads the input net of its branch's driver. On R30
+# fifteen feeds hang on one level-4 net of the core tree, and its 5,257
+# registers came 16 ps after the tree's mean at SS, the latest 33.6 ps after
+# it. Each tree buffer above the leaves, from the root down, whose registers'
+# mean lies more than the limit after its tree's mean at SS or FF takes the
+# size that brings that mean nearest, read on the routed wires with the
+# tree's mean read again for every size. The pass runs at the start of every
+# trim round, before the leaves and the macro buffers are sized.
+set branch_late_limit 6.0
+set branch_masters {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# The tree buffers below a net that drive further tree buffers, root first.
+proc upper_tree_buffers {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]] ||
+          [string match macro_clock_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach load [$output getITerms] {
+        set sink [$load getInst]
+        if {[$load isInputSignal] && [regexp {^BUF} [[$sink getMaster] getName]] &&
+            ![string match macro_clock_* [$sink getName]]} {
+          lappend found $inst
+          lappend nets $output
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# How far the registers below a buffer lie after their tree's mean, the worse
+# of SS and FF.
+proc branch_offset {below registers} {
+  set worst 0.0
+  foreach scene {ss ff} {
+    set offset [expr {[mean_arrival $below $scene] - [mean_arrival $registers $scene]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+proc speed_late_branches {} {
+  global block branch_late_limit branch_masters
+  set sized 0
+  dict for {mux entry} [lindex [scan_clock_taps {}] 1] {
+    set root [[[$block findInst $mux] findITerm Y] getNet]
+    set registers [lindex $entry 1]
+    foreach buffer [upper_tree_buffers $root] {
+      set below [lindex [tree_leaves [[$buffer findITerm Y] getNet]] 1]
+      if {![llength $below] || [llength $below] == [llength $registers]} {
+        continue
+      }
+      set late [branch_offset $below $registers]
+      if {$late <= $branch_late_limit} {
+        continue
+      }
+      set original [[$buffer getMaster] getName]
+      set best $original
+      set best_late $late
+      foreach master $branch_masters {
+        if {$master eq $original} {
+          continue
+        }
+        swap_clock_cell $buffer $master
+        set value [branch_offset $below $registers]
+        if {abs($value) < abs($best_late) - 0.5} {
+          set best $master
+          set best_late $value
+        }
+      }
+      swap_clock_cell $buffer $best
+      if {$best ne $original} {
+        incr sized
+        puts [format "late branch: %s %s to %s, %d registers %.1f to %.1f ps after the mean" \
+          [$buffer getName] $original $best [llength $below] $late $best_late]
+      }
+    }
+  }
+  puts "late branches: $sized tree buffers sized"
+  return $sized
+}
+
 remove_fillers
 global_route -start_incremental
 set gates_swapped [speed_late_gates]
@@ -1261,6 +1368,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
   if {$round > 1} {
     set hang_buffers [read_hang_buffers]
   }
+  set branches_sized [speed_late_branches]
   set late_sized [expr {$round > 1 ? [speed_late_registers] : 0}]
   set resized [trim_macro_buffers]
   set moves [expr {$eco_macro_taps && $round < $trim_rounds ? [plan_macro_moves] : {}}]
@@ -1273,9 +1381,9 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
   filler_placement $filler_cells
   global_connect
   use_extraction 6_eco_trim$round
-  # A round that moved no tap and sized no leaf or gate sized every macro
-  # buffer on its routed wires.
-  if {!$tapped && !$moved && !$late_sized} {
+  # A round that moved no tap and sized no branch, leaf or gate sized every
+  # macro buffer on its routed wires.
+  if {!$tapped && !$moved && !$late_sized && !$branches_sized} {
     break
   }
 }
