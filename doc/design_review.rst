@@ -267,9 +267,15 @@ showed the fault.
        every scan_clk register within 24.6 ps of its mean, and hang
        buffers on long shared branches get feeds of their own: every
        clk_trunk macro pin is now inside, but 10 clk_core macro pins are
-       still out, 4 of them late. Open (the clk_core macro window).
+       still out, 4 of them late. On the RTL of the mends (R30) the feeds
+       loaded one level-4 core net so that its 5,257 registers came 16 ps
+       late (skew 63.6 ps, a register 33.6 ps out, 4 pins late by up to
+       28 ps). The ECO stage now sizes tree buffers whose branch comes late
+       and lets a fed buffer move its feed up the tree: R32 has skew within
+       60 ps everywhere, but a register 30.2 ps out at FF and 11 clk_core
+       pins under 10 ps at FF. Open (register and clk_core macro windows).
      - ``scripts/clock_tree.py`` on each routed layout; runs R14 to R17,
-       the R18 trials and R19 to R28
+       the R18 trials, R19 to R28 and R30 to R32
    * - F2
      - Every chain started where placement put it, up to 560 um from its
        scan pin, so the functional timing of ``scan_in`` rested on a zero
@@ -282,9 +288,11 @@ showed the fault.
        repeaters taken out (trial S3, on by default since commit 283c33a):
        203.0 um on R22 and R23. Release 1.0 keeps the old pins (559.9 um). The
        zero input delay is kept, with its reason written in the
-       constraints.
-     - ``make check_scan_pins``; runs R14 to R16, the R18 trials, R22 and
-       R23
+       constraints. On R30 the restitch by clock leaf had moved one chain's
+       end 225 um from its scan_out gate (368.7 um); it now keeps the
+       piece's last flop last, and R31 and R32 reach 205.0 um.
+     - ``make check_scan_pins``; runs R14 to R16, the R18 trials, R22,
+       R23, R30 and R31
    * - F3
      - The placed-cell estimate of 76,000 was out of reach at any accepted
        depth: the units outside the window hold about 29,000 registers.
@@ -292,6 +300,18 @@ showed the fault.
      - The specification's size is the measured one, by unit, from the
        synthesized netlist; the design is neither padded nor cut.
      - ``scripts/size_table.py``; runs record R01
+   * - F4
+     - The global route overflows before detailed routing on every run read
+       so far (R30 to R32: 234 to 279 congested gcells after the repair on
+       global routes), yet the route stage goes on to detailed routing: the
+       incremental global route returns without an error, so the stage's
+       overflow guard never stops it.
+     - low
+     - None yet. The detailed router ends every run with no violation and
+       the sign-off's routing check passes; the guard must read the
+       congestion report instead of the command's status.
+     - ``reports/5_congestion_repaired.rpt`` of each run; run record "R31
+       and R32"
 
 Findings from the bench
 -----------------------

@@ -136,11 +136,12 @@ figure that the floorplan check holds the placed design to.
 Results on the current layout
 -----------------------------
 
-These figures are from run R25, the layout of the present RTL (broadcast
-queue of 64) and flow (commit 40a3e58), read with its own chain list. R23's
-are in the run record "R23: the register window on the routed tree, and
-trial R24", and release 1.0's layout R17 in the run record "R17: clock trim
-on the routed wires".
+These figures are from run R32, the layout of the RTL mends with the flow
+of commit f8f157f, read with its own chain list. R25's, the layout before
+the mends, are in the run record "R25 to R28: feeds of their own for macro
+clock buffers, and shift-mode delay buffers", and R30's and R31's in the
+run record "R31 and R32: chain ends beside their gates, and late
+branches".
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +150,7 @@ on the routed wires".
      - Figures
      - Result
    * - Scan shift
-     - 16 chains of 2,124 to 2,128 flops (34,015 in all), lengths and
+     - 16 chains of 2,195 to 2,199 flops (35,160 in all), lengths and
        inversion right, no foreign or misplaced flop, ``scan_out`` 0 in all
        1,600 functional samples
      - PASS
@@ -157,9 +158,9 @@ on the routed wires".
      - see below
      - FAIL
    * - Cell shares
-     - hold buffers 3.99% (11,857 buffers, 834.3 um2 of 20,927.1), SLVT 7.29%
-       (8,675 of 119,079 cells), utilization 63.75%
-     - PASS
+     - hold buffers 3.48% (11,155 buffers, 779.3 um2 of 22,381.6), SLVT
+       11.76% (15,308 of 130,201 cells), utilization 65.71%
+     - FAIL (utilization)
    * - Reset four-state simulation
      - 14 control outputs known at 3,572 clock edges
      - PASS
@@ -168,7 +169,7 @@ on the routed wires".
        (limit 12), over every bench run
      - PASS
    * - Scan pin reach
-     - 203.0 um from ``scan_in[0]`` to its chain's first flop (limit
+     - 205.0 um from ``scan_in[0]`` to its chain's first flop (limit
        262.2 um)
      - PASS
    * - Release burst on the RTL
@@ -187,53 +188,49 @@ on the routed wires".
      - Macros early (ps)
    * - clk_core
      - SS / TT / FF
-     - 321.2 / 247.6 / 208.4
-     - 343.5 / 269.6 / 233.2
-     - 52.9 / 42.8 / 43.9
-     - 22.3 / 22.0 / 24.8
-     - -12.8 to 30.6 at SS, -17.3 to 19.1 at FF
+     - 321.3 / 246.4 / 206.9
+     - 343.8 / 272.5 / 237.2
+     - 52.4 / 46.6 / 52.2
+     - 22.5 / 26.1 / 30.2
+     - 4.3 to 29.9 at SS, -4.1 to 22.0 at FF
    * - clk_port
      - SS / TT / FF
-     - 307.1 / 238.2 / 200.9
-     - 310.4 / 242.3 / 205.2
-     - 8.6 / 8.3 / 8.4
-     - 5.3 / 4.2 / 4.3
+     - 317.2 / 246.2 / 208.0
+     - 326.7 / 259.1 / 223.3
+     - 19.3 / 18.4 / 19.7
+     - 9.7 / 12.9 / 15.3
      - none
    * - clk_trunk
      - SS / TT / FF
-     - 288.4 / 226.5 / 193.6
-     - 300.6 / 240.2 / 208.4
-     - 36.4 / 33.1 / 34.6
-     - 17.7 / 15.4 / 14.7
-     - 16.7 to 24.2 at SS, 15.9 to 19.8 at FF
+     - 282.6 / 221.0 / 188.4
+     - 295.0 / 233.5 / 201.1
+     - 42.0 / 35.8 / 35.3
+     - 15.4 / 15.4 / 16.0
+     - 14.9 to 29.5 at SS, 17.5 to 22.6 at FF
    * - clk_ring
      - SS / TT / FF
-     - 165.1 / 126.7 / 106.5
-     - 179.9 / 138.2 / 116.0
-     - 18.6 / 14.4 / 12.0
-     - 14.9 / 11.5 / 9.5
+     - 166.6 / 128.4 / 108.1
+     - 177.7 / 137.3 / 115.8
+     - 20.3 / 16.3 / 13.9
+     - 11.2 / 8.9 / 7.6
      - none
    * - scan_clk
      - SS / TT / FF
-     - 343.3 / 264.7 / 221.8
-     - 365.9 / 286.6 / 246.4
-     - 52.9 / 42.8 / 43.9
-     - 22.7 / 22.0 / 24.6
-     - -13.1 to 30.2 at SS, -17.1 to 19.3 at FF
+     - 343.0 / 263.2 / 220.3
+     - 365.7 / 289.0 / 250.0
+     - 53.3 / 46.6 / 52.2
+     - 22.7 / 25.8 / 29.7
+     - 4.1 to 30.6 at SS, -3.6 to 22.6 at FF
 
 Every domain is within 60 ps of skew and 380 ps of insertion at every
-corner, and ``clk_port`` is level with ``clk_core`` (-14.1, -9.4 and
--7.5 ps at SS, TT and FF, limit 15). Every register of every domain, the
-scan_clk sinks of all four trees included, lies within the 25 ps window,
-and every clk_trunk macro pin inside its window. The clk_core macro window
-is missed: four pins (banks 4 and 5, slices 1 and 2) come after the mean,
-down to -12.8 ps at SS and -17.3 at FF, 5 more lie under 10 ps at FF (one
-of them at SS too), and 1 lies 30.6 ps early at SS. The row stays open in
-``signoff/pending``. On R23 the earliest scan_clk sink lay 25.5 ps before
-the mean at SS; the shift-mode delay buffer at the trunk tree's clock mux
-took it inside, and feeds of their own for hang buffers on long shared
-branches took the clk_trunk pins inside (run record "R25 to R28: feeds of
-their own for macro clock buffers, and shift-mode delay buffers").
+corner, and ``clk_port`` is level with ``clk_core`` (-4.1, -0.2 and 1.0 ps
+at SS, TT and FF, limit 15). The register window holds at SS, and in
+every domain but clk_core and scan_clk at TT and FF: the ``trunk_page``
+registers at the end of the core tree's south branch lie 26.1 and 30.2 ps
+after the mean. The clk_core macro window is missed by 2 of 45 pins at SS,
+4 at TT and 11 at FF, down to -4.1 ps (bank 5, slice 2), and in shift mode
+one pin lies 30.6 ps early at SS. Both rows stay open in
+``signoff/pending``.
 
 R13, the layout before the clock trim, had ``scan_clk`` at 79.4 / 59.4 /
 48.9 ps and ``clk_core`` at 56.8 / 47.2 / 41.9 ps (run record R17).

@@ -492,3 +492,27 @@ stands beside this table.
      - 22,436
      - 66%
      - 3.73%
+   * - R31
+     - ccaf559 (chain ends kept beside their gates), from floorplan
+     - ECO, final
+     - 130,365
+     - +40.5
+     - 0
+     - +7.5 (both modes, FF)
+     - 279 gcells, 257 tracks
+     - 0
+     - 22,397
+     - 66%
+     - 3.53%
+   * - R32
+     - f8f157f (late branches, feeds moved up), ECO on R31's route
+     - ECO, final, GDS
+     - 130,201
+     - +42.1
+     - 0
+     - +7.5 (both modes, FF)
+     - 279 gcells, 257 tracks (R31's route)
+     - 0
+     - 22,382
+     - 66%
+     - 3.48%
