@@ -526,3 +526,55 @@ score. Only mutant 8 moves, from bit 3 of the queue's fill count to bit 5
 of the wider one, and ``timeout`` still catches it.
 The run record "Mutants: a review draw with seed 7" has the report's lines.
 
+
+The draw on the RTL of the mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the mends (merge e9d222e) moves the default draw. On R32's
+sign-off it catches 26 of 30 and 17 of 20. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 34 36
+
+   * - Mutant
+     - Place
+     - Change
+     - Outcome
+   * - 0
+     - ``timeout_scan.sv:90``
+     - entry 25 always counts as due after the pointer
+     - the search tries entry 25 once more when it is not due, which costs
+       two core cycles of a service, within the interface's bound; not
+       visible at the ports
+   * - 7
+     - ``ingress_steer.sv:246``, trunk 3
+     - the factor that lets a start move onto a member inverted, for trunk 3
+       alone
+     - open: ``freed_fuller_member_case`` (link_down) catches the factor
+       inverted on every member, but it always makes member 0 the fullest
+   * - 21
+     - ``reg_file.sv:194``, counter 9
+     - bit 21 of the snapshot stuck at 0
+     - out of reach of a run, as before
+   * - 28
+     - ``reorder_buffer.sv:236``
+     - the page-link read data marked valid in every cycle outside reset
+       but the one after a read
+     - not visible at the ports while the page-link RAM holds its read data
+       through write cycles, as its model does; the link is taken one cycle
+       later than in the design and used at least seven cycles after the
+       read
+   * - 90
+     - ``trunk_fifo_handshake.sv:39``, trunk 3
+     - ``waiting`` stuck at 0
+     - not visible at the ports, as before
+   * - 92
+     - ``port_rx.sv:55``
+     - the port toggle ignores the port reset
+     - not visible at the ports, as before
+   * - 98
+     - ``context_lookup.sv:722``
+     - every set counts as the timeout's set while the timeout reads its
+       context
+     - not analysed
