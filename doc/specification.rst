@@ -831,15 +831,19 @@ passes that input.
 In R17 the trim took ``scan_clk`` from 79.4 to 52.1 ps of skew at SS. The
 offset is made of buffer delay and shrinks to about half from SS to FF, so
 a pin inside the window at every corner must come 20 to 30 ps early at SS.
-On the layout of the present RTL and flow (R25) every domain is within
-60 ps of skew (clk_core 52.9 ps at SS), every register of clk_core and of
-scan_clk within 24.8 ps of its mean at every corner, and every clk_trunk
-macro pin 15.9 to 24.2 ps early. The clk_core macro window stays open:
-four pins of the corridor banks 4 and 5 come late (down to 17.3 ps after
-the mean at FF), behind a 110 um branch that their feeds keep, 5 more lie
-under 10 ps at FF (one of them at SS too), and 1 lies 30.6 ps early at SS (run record "R25
-to R28: feeds of their own for macro clock buffers, and shift-mode delay
-buffers").
+On R25, the layout before the RTL mends, every domain was within 60 ps of
+skew and every clk_core and scan_clk register within 24.8 ps of its mean,
+but 10 clk_core macro pins were out. On the RTL of the mends the feeds
+load their branch drivers' input nets, so the ECO stage also sizes each
+tree buffer above the leaves whose registers' mean comes more than 6 ps
+late, and a fed buffer that no size brings into the window moves its
+feed up the tree. On the layout of the present RTL and flow (R32) every
+domain is within 60 ps of skew (clk_core 52.4 ps at SS) and every
+clk_trunk macro pin 14.9 to 29.5 ps early. The clk_core register window
+is missed at TT and FF (26.1 and 30.2 ps) by the registers at the end of
+the core tree's south branch, and the clk_core macro window by 2 pins at
+SS and 11 at FF, down to -4.1 ps (run record "R31 and R32: chain ends
+beside their gates, and late branches").
 
 Power
 -----

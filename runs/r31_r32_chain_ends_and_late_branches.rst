@@ -76,11 +76,12 @@ the core tree showed that the whole branch under
 
 That net's BUFx12 drives 5 tree buffers and 15 macro clock feeds. A feed
 is a copy of its branch's driver on the same input net, so every feed adds
-its input to the upper net. With the feeds taken off in a timing session,
-the late registers came 18 ps earlier, and a larger driver alone gave 10 ps.
+its input to the upper net. In a timing session on R30, a BUFx16f driver
+brought the late registers 9.8 ps earlier, and the same driver with the
+feeds taken off 28 ps.
 The four clk_core macro pins that came after the mean (banks 0 and 1,
 slices 2 and 3, down to -28.4 ps) hang on the same branch, behind feeds on
-a level-5 net with 96 um of wire to their pins.
+a level-5 net with about 120 um of wire from feed to hang buffer.
 
 Two changes went into the ECO stage:
 
@@ -92,7 +93,8 @@ Two changes went into the ECO stage:
 * A fed macro buffer that no size brings into its window now moves its
   feed's input one or two levels up the tree, as an unfed buffer moves its
   own. The four late pins' feeds moved to ``clknet_3_1_0_core_clock`` with
-  BUFx2 hang buffers in round 1, and stayed there.
+  BUFx2 hang buffers in round 1, and stayed there; later rounds sized
+them again.
 
 Results
 -------
