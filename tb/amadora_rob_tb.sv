@@ -1783,6 +1783,7 @@ module amadora_rob_tb;
     bit [31:0] resteered_after;
     bit [63:0] key;
     fc_frame   frame_x;
+    fc_frame   fills [$];
     fc_frame   three [$];
     int        frames;
     int        taken;
@@ -1795,16 +1796,31 @@ module amadora_rob_tb;
     taken = 0;
     unheld = 0;
 
-    for (int trial = 0; trial < 12; trial++) begin
+    // Each member in turn is the fullest, with every other stream behind it
+    for (int trial = 0; trial < 16; trial++) begin
+      int fullest;
       int stream_x;
       int stream_y;
+      fullest = trial / 4;
       stream_x = trial % 4;
-      stream_y = (stream_x + 1 + trial / 4) % 4;
+      stream_y = (stream_x + 1 + fullest % 3) % 4;
+      for (int t = 0; t <= fullest; t++)
+        fabric_hold_credit[t] = 1;
+
+      // members below the fullest keep 24 beats of a finished frame
+      fills.delete();
+      for (int t = 0; t < fullest; t++) begin
+        key = random_key();
+        fills.push_back(make_frame(key[63:40], key[39:16], key[15:0], 16'(t), 8 * (64 + 24), 1'b1, 1'b0));
+        send_port(fills[t], stream_x);
+        for (int wait_step = 0; wait_step < 400 && !fills[t].accepted; wait_step++)
+          wait_ns(1.0);
+        wait_core(30);
+      end
 
       // X waits at the port with only its last word left
-      fabric_hold_credit[0] = 1;
       key = random_key();
-      frame_x = make_frame(key[63:40], key[39:16], key[15:0], 16'(trial), 8 * (64 + 24), 1'b1, 1'b0);
+      frame_x = make_frame(key[63:40], key[39:16], key[15:0], 16'(trial), 8 * (64 + 32), 1'b1, 1'b0);
       send_port(frame_x, stream_x);
       while (!frame_x.accepted && !(port_current[stream_x] == frame_x && port_word[stream_x] == frame_x.words() - 1))
         @(negedge clk_port);
@@ -1823,15 +1839,20 @@ module amadora_rob_tb;
       port_enable = 1;
       for (int wait_step = 0; wait_step < 100 && !ingress_member.exists(three[2].id); wait_step++)
         wait_ns(5.0);
-      fabric_hold_credit[0] = 0;
+      for (int t = 0; t < 4; t++)
+        fabric_hold_credit[t] = 0;
       drain(2000.0);
 
-      frames += 4;
-      if (!ingress_member.exists(frame_x.id) || ingress_member[frame_x.id] != 0)
-        fail($sformatf("freed fuller member, trial %0d: %s went to member %0d, expected 0", trial, frame_x.name(),
-                       ingress_member.exists(frame_x.id) ? ingress_member[frame_x.id] : -1));
+      frames += 4 + fullest;
+      foreach (fills[t])
+        if (!ingress_member.exists(fills[t].id) || ingress_member[fills[t].id] != t)
+          fail($sformatf("freed fuller member, trial %0d: %s went to member %0d, expected %0d", trial,
+                         fills[t].name(), ingress_member.exists(fills[t].id) ? ingress_member[fills[t].id] : -1, t));
+      if (!ingress_member.exists(frame_x.id) || ingress_member[frame_x.id] != fullest)
+        fail($sformatf("freed fuller member, trial %0d: %s went to member %0d, expected %0d", trial, frame_x.name(),
+                       ingress_member.exists(frame_x.id) ? ingress_member[frame_x.id] : -1, fullest));
       foreach (three[i])
-        if (!ingress_member.exists(three[i].id) || ingress_member[three[i].id] == 0) begin
+        if (!ingress_member.exists(three[i].id) || ingress_member[three[i].id] == fullest) begin
           taken++;
           fail($sformatf("freed fuller member, trial %0d: %s of port stream %0d went to member %0d, the fullest",
                          trial, three[i].name(), stream_y,
@@ -1844,7 +1865,7 @@ module amadora_rob_tb;
     if (resteered_after - resteered_before != frames)
       fail($sformatf("freed fuller member: RESTEERED rose by %0d for %0d frames that arrived at a sum of 0",
                      resteered_after - resteered_before, frames));
-    $display("freed fuller member: %0d of 36 frames took the fullest member, %0d of 12 last words went in unheld",
+    $display("freed fuller member: %0d of 48 frames took the fullest member, %0d of 16 last words went in unheld",
              taken, unheld);
   endtask
 
