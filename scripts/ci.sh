@@ -9,8 +9,9 @@
 #      runs (four-state reset, latency count, release burst);
 #   2. once the flow has passed: early constraints, the layout checks, the
 #      floorplan and scan pin targets, and equivalence.
-# The flow takes 8 threads and each sign-off run 4 (SIGNOFF_JOBS), so a
-# wave keeps within 15 cores. A check of wave 2 whose flow failed is not
+# In wave 1 the flow takes 8 threads and the mutants 4 (SIGNOFF_JOBS); in
+# wave 2 the early and layout runs take 6 each, so a wave keeps within 15
+# cores. A check of wave 2 whose flow failed is not
 # run, and counts as failed. The stage stamps are not written safely by
 # several makes at once, so wave 2 names the flow's results with make's -o:
 # make then takes them as they are and runs no stage rule.
@@ -89,8 +90,8 @@ wave2=(early layout_checks floorplan scan_pin_reach equivalence)
 if [ "$flow_ok" -eq 1 ]; then
   results="$(realpath build)/amadora_rob"
   built=(-o "$results/3_place.def" -o "$results/6_final.def" -o "$results/6_final.v")
-  launch early make "${built[@]}" early
-  launch layout_checks make "${built[@]}" layout_checks
+  launch early make "${built[@]}" SIGNOFF_JOBS=6 early
+  launch layout_checks make "${built[@]}" SIGNOFF_JOBS=6 layout_checks
   launch floorplan make "${built[@]}" check_floorplan
   launch scan_pin_reach make "${built[@]}" check_scan_pins
   launch equivalence make "${built[@]}" equiv
