@@ -531,7 +531,10 @@ The draw on the RTL of the mends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL of the mends (merge e9d222e) moves the default draw. On R32's
-sign-off it catches 26 of 30 and 17 of 20. The survivors:
+first sign-off (commit f8f157f) it caught 26 of 30 and 17 of 20. With the
+freed-fuller-member case turned over every member (commit c30860a) it
+catches 27 of 30 and 17 of 20 (sign-off ``--only mutants`` on c30860a). The
+survivors:
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +554,9 @@ sign-off it catches 26 of 30 and 17 of 20. The survivors:
      - ``ingress_steer.sv:246``, trunk 3
      - the factor that lets a start move onto a member inverted, for trunk 3
        alone
-     - open: ``freed_fuller_member_case`` (link_down) catches the factor
-       inverted on every member, but it always makes member 0 the fullest
+     - caught by ``link_down``: ``freed_fuller_member_case`` makes each
+       member the fullest in turn, and with member 3 the fullest a frame of
+       port stream 2 takes member 3
    * - 21
      - ``reg_file.sv:194``, counter 9
      - bit 21 of the snapshot stuck at 0
