@@ -579,6 +579,72 @@ survivors:
      - not visible at the ports, as before
    * - 98
      - ``context_lookup.sv:722``
-     - every set counts as the timeout's set while the timeout reads its
-       context
-     - not analysed
+     - the set compare of the logging term of ``to_set_busy`` stuck at 1,
+       so a frame of any set logged in the D stage holds the timeout's
+       context read back for one cycle
+     - not visible at the ports: the read can only come later, by fewer
+       cycles than the 32 that arriving frames may cost it, and no bench
+       run meets the case
+
+Why 98 stays:
+
+* The mutant only sets ``to_set_busy`` more often, so a timeout's context
+  read is never granted with a lookup of its own set still ahead of it.
+  A frame that arrives while the read waits is decided before the jump
+  or after it, as the interface's timeout rule allows either. The mutant
+  only adds the cycle after each logged decision of another set to the
+  read's wait.
+* A decision never logs in the cycle after another one, because a frame
+  that finds a logging decision in the D stage retries. So the added
+  cycles never come two in a row.
+* After 16 cycles of waiting the read goes ahead of every gather, and
+  those of its set wait. A gather of another set then gets the table only
+  in a cycle that the mutant blocks, and its own log blocks one cycle five
+  cycles later. The cycles between must find the write-back queue at four
+  entries, and the queue drains one entry in each of them, faster than
+  the release loop (at most one push every second cycle) and the logged
+  lookups refill it. The blocked cycles
+  therefore end within a few cycles, well inside the 32 core cycles that
+  the ``TIMEOUT`` register's description allows arriving frames to cost a
+  context read. The bench's tightest check of it, the timeout under load,
+  left its held frame 165 core cycles after its arrival against 208
+  allowed.
+
+We ran the twelve runs on the sign-off's mutated file with mutant 98 on
+and with no mutant, and on the RTL, with the sign-off's plusargs. Every
+run passes on all three, with a checksum of every output pin at every
+clock edge the same on all three. A probe bound into the lookup counted
+the wait of each timeout read. The mutant blocked no read in any run,
+because no read waited in the cycle after a logged decision of another
+set, although up to 502 frames were logged in a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames logged
+     - Timeout reads
+     - Worst wait, RTL and mutant (core cycles)
+   * - ``reorder``
+     - 502
+     - 0
+     - none
+   * - ``window_full``
+     - 404
+     - 49
+     - 0
+   * - ``timeout``
+     - 281
+     - 951
+     - 6
+   * - ``new_exchange``
+     - 57
+     - 53
+     - 5
+   * - the other eight
+     - 6 or fewer
+     - 0
+     - none
+
+The bound above therefore rests on the argument alone. No run has put a
+timeout read behind a dense stream of logged frames of other sets.
