@@ -166,6 +166,24 @@ while the congestion report lists overflow. The detailed router ends with
 no violation, and the sign-off's routing check passes, but the flow starts
 detailed routing with overflow, against its own rule.
 
+R32 built again
+---------------
+
+R32 first ran as an ECO on R31's routed database. On a new machine, the
+whole flow of commit c6d5284 (the same flow and RTL, with testbench, CI and
+documents changed since) was run from synthesis at eight threads. It
+took 101 minutes to the pictures, 65 of them in the ECO stage, and gave
+R32 again to the last digit:
+
+.. code-block:: text
+
+   func ss setup_wns 42.1 setup_tns 0.0 hold_wns 15.6 hold_tns 0.0
+   func ff setup_wns 184.0 setup_tns 0.0 hold_wns 7.5 hold_tns 0.0
+   cells 130201 cell_area 22381.6 hold_buffers 11155 hold_area 779.3 hold_share 3.48% slvt 15308 slvt_share 11.8%
+
+The final picture is the same file byte for byte. The whole sign-off and
+the own checks below ran on this build.
+
 What failed or went unchecked
 -----------------------------
 
