@@ -5,20 +5,16 @@ These notes are for the chip team that places sixteen copies of
 ``amadora_rob``. Port behaviour is in *Amadora-ROB interface*; this page
 covers what the chip around the block has to provide.
 
-The figures on this page are those of release 1.0 (layout R17). The present
-commit builds layout R25, whose RTL has the broadcast queue of 64. In R25
-the scan pins stand on the north edge over their chain ends, the chains are
-2,124 to 2,128 flops long, and the insertion delays are those in the run
-record "R25 to R28: feeds of their own for macro clock buffers, and
-shift-mode delay buffers". R25's hand-off views were written (``make
+The present commit builds layout R32. Its hand-off views (``make
 handoff``, each corner's timing view in a session of its own, from the
-sign-off's parasitics) but ``make view_check`` fails on them, for the ring
-domain alone: the views put the ring inputs' setup at SS 10.1 ps and at FF
-6.5 ps below the block's own timing (tolerance 5 ps), and the minimum
-period of ``clk_ring`` at 723.4 ps against 711.3 at SS and 391.3 against
-384.4 at FF. The views are pessimistic there, against a setup slack of
-about 2.6 ns, but the cause has not been found, so the tables here do not
-describe R25.
+sign-off's parasitics) pass ``make view_check``. The largest difference
+from the block's own timing is 3.8 ps at a port (port_rx input setup at FF)
+and 3.5 ps in minimum period (``clk_core`` at SS), against a tolerance of
+5 ps. The views of R25 had failed on the ring domain by up to 10.1 ps, a
+cause that was not found. On R32 the ring ports agree within 1.0 ps. In
+R32 the 16 scan chains are 2,195 to 2,199 flops long. The hold slacks
+between ``clk_port`` and ``clk_core`` given below are those of release 1.0
+(layout R17).
 
 Clocks
 ------
@@ -36,8 +32,8 @@ Clocks
   mode; the functional constraints set them by case analysis.
 
 The block's insertion delay is the mean rising arrival at its registers
-behind the clock pin. We measured it on R17 with ``scripts/clock_tree.py``,
-at nominal delays on the flow's own extraction:
+behind the clock pin. It is given for R32, from ``scripts/clock_tree.py``
+on the flow's own extraction:
 
 .. list-table:: Insertion delay, mean over the registers (ps)
    :header-rows: 1
@@ -47,28 +43,28 @@ at nominal delays on the flow's own extraction:
      - TT
      - FF
    * - ``clk_core``
-     - 315.1
-     - 240.9
-     - 201.0
+     - 321.3
+     - 246.4
+     - 206.9
    * - ``clk_port``
-     - 314.3
-     - 243.2
-     - 204.2
+     - 317.2
+     - 246.2
+     - 208.0
    * - ``clk_trunk``
-     - 272.4
-     - 212.5
-     - 180.4
+     - 282.6
+     - 221.0
+     - 188.4
    * - ``clk_ring``
-     - 211.6
-     - 164.2
-     - 138.9
+     - 166.6
+     - 128.4
+     - 108.1
    * - ``scan_clk``
-     - 337.1
-     - 258.1
-     - 214.7
+     - 343.0
+     - 263.2
+     - 220.3
 
-Inside the block ``clk_port`` is level with ``clk_core`` (-0.7, 2.3 and
-3.2 ps at SS, TT and FF). An offset between the two at the pins adds to the
+Inside the block ``clk_port`` is level with ``clk_core`` (-4.1, -0.2 and
+1.0 ps at SS, TT and FF on R32). An offset between the two at the pins adds to the
 paths between them. At FF the block has 17.6 ps of hold slack from
 ``clk_port`` to ``clk_core`` and 30.9 ps from ``clk_core`` to ``clk_port``
 (sign-off's parasitics of R17, hold report sessions), so ``clk_core`` may
@@ -269,7 +265,8 @@ nothing sourced, and hold no reference to the block's internal pins.
 top that wires its ports straight through, applies the hand-off budgets, and
 compares port slack and each clock's minimum period with the block's own
 flat timing on the sign-off's parasitics, at SS and FF. It fails on a
-difference over 5 ps or a missing figure. On R17 the largest port
-difference is 3.4 ps and the largest minimum-period difference 4.7 ps (run
-record *Hand-off views and their check on R13 and R17*). Figures of paths
+difference over 5 ps or a missing figure. On R32 the largest port
+difference is 3.8 ps and the largest minimum-period difference 3.5 ps, and
+on R17 3.4 and 4.7 ps (run record *Hand-off views and their check on R13
+and R17*). Figures of paths
 through the SRAMs rest on their typical-only views and are estimates.

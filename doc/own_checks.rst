@@ -137,7 +137,9 @@ Results on the current layout
 -----------------------------
 
 These figures are from run R32, the layout of the RTL mends with the flow
-of commit f8f157f, read with its own chain list. R25's, the layout before
+of commit f8f157f, read with its own chain list. R32 was built again from
+synthesis at commit c6d5284 with the same figures, and the checks were run
+again on that build. R25's, the layout before
 the mends, are in the run record "R25 to R28: feeds of their own for macro
 clock buffers, and shift-mode delay buffers", and R30's and R31's in the
 run record "R31 and R32: chain ends beside their gates, and late
@@ -174,6 +176,10 @@ branches".
      - PASS
    * - Release burst on the RTL
      - every held frame starts within 2 us of its predecessor's end
+     - PASS
+   * - Hand-off views
+     - views within 3.8 ps of the block's own timing at the ports and
+       3.5 ps in minimum period (tolerance 5 ps)
      - PASS
 
 .. list-table::

@@ -516,3 +516,15 @@ stands beside this table.
      - 22,382
      - 66%
      - 3.48%
+   * - R32, again
+     - c6d5284 (same flow and RTL), from synthesis
+     - ECO, final, GDS, whole sign-off
+     - 130,201
+     - +42.1
+     - 0
+     - +7.5 (both modes, FF)
+     - 279 gcells, 257 tracks
+     - 0
+     - 22,382
+     - 66%
+     - 3.48%

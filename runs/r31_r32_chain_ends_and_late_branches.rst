@@ -184,6 +184,35 @@ R32 again to the last digit:
 The final picture is the same file byte for byte. The whole sign-off and
 the own checks below ran on this build.
 
+Whole sign-off and hand-off of R32
+----------------------------------
+
+``signoff run signoff/amadora_rob.toml --record -j 12`` on that build
+(commit 6a6428d) took 182 minutes. Its last 75 minutes went to the
+single-threaded port audit at SS, after every other check had passed:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2641 s
+   PASS  mutants      2 of 2 items passed, 5752 s
+   PASS  ir           2 of 2 items passed, 5927 s
+   PASS  sdc          26 of 26 items passed, 10416 s
+   figures: ... power_mw=303.46 period_ns=0.851 setup_slack_ns=0.044516 hold_slack_ns=0.006211 ...
+   SIGNOFF PASS amadora_rob: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutation check catches 27 of 30 and 17 of 20 (survivors 0, 21, 28, 90,
+92 and 98). Worst hold is +7.1 ps in functional mode and +6.2 ps in shift
+mode at FF, on a port_rx input. ``make hold_report`` rewrote the hold
+report from this sign-off, and ``make handoff`` followed by
+``make view_check`` passed:
+
+.. code-block:: text
+
+   port_rx  in  setup_ff       811.3      815.1     -3.8      815.3
+   ring     in  setup_ss      2702.4     2702.2      0.3     2702.5
+   clk_core  ss          765.0      761.5      3.5
+   PASS
+
 What failed or went unchecked
 -----------------------------
 
