@@ -219,6 +219,8 @@ so that both ends can reload their counts after a reset.
 * A sender may still send at the edge at which it first samples ready low,
   and sends nothing from the next edge on. A word that reaches a receiver
   whose ready is low is lost.
+* A receiver keeps its ready low for at least two cycles once it has lowered
+  it.
 
 .. list-table::
    :header-rows: 1
