@@ -355,8 +355,9 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
    exchange arriving swapped: frame 0 cuts through and frame 1 follows it on
    stream 4 once frame 0 has ended.
 2. **In order** (``d = 0``). The frame cuts through on stream *t* and ``E``
-   becomes SEQ_CNT + 1, unless the exchange's previous in-order frame has not
-   yet ended at the port output on another stream:
+   becomes SEQ_CNT + 1, unless the exchange's previous in-order frame, or a
+   frame that a timeout sent on stream 4 behind ``E``, has not yet ended at
+   the port output on another stream:
 
    * if that frame is on stream 4, the new frame is queued on stream 4 behind
      it, and ``E`` advances;
@@ -385,11 +386,12 @@ The rules are applied per exchange, with counts compared modulo 2^16. Let
    whose miss made the context is still held. The release rule then goes on
    from there. A frame of the exchange that arrives while the timeout is served
    is decided either before the jump, and is then among the counts held, or
-   after it. ``E`` never moves back. A held frame whose count is behind ``E``
-   when it times out leaves on stream 4 without changing ``E`` or ``LOST``.
-   ``LOST`` counts skipped counts, so it can include frames that left earlier
-   because they were late, passed for lack of a way, or belonged to a context
-   that was since replaced.
+   after it. ``E`` never moves back. The smallest count held is found
+   counting up from 32,768 below the count of the frame that timed out. When
+   it is behind ``E``, its frame leaves on stream 4 without changing ``E`` or
+   ``LOST``, and the timeout is served again. ``LOST`` counts skipped counts,
+   so it can include frames that left earlier because they were late, passed
+   for lack of a way, or belonged to a context that was since replaced.
 8. **No free way.** A frame that misses when all four ways of its set are in
    use (each has a frame held or not yet ended at the port output) passes
    through at once on stream *t* and is counted in ``NOWAY``.
